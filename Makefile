@@ -24,8 +24,8 @@ KIT := $(BUILD)/kit
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-.PHONY: all kit synth-corr floorplan-corr gplace-corr place-corr cts-corr abstract-corr \
-	synth-top floorplan-top place-top cts-top ci-corr check-floorplan-corr \
+.PHONY: all kit synth-corr floorplan-corr gplace-corr place-corr cts-corr abstract-corr route-corr final-corr \
+	synth-top floorplan-top place-top cts-top route-top final-top ci-corr check-floorplan-corr \
 	check-floorplan-top check-floorplan-test guards-test ci lags-trial images
 
 all: place-corr place-top
@@ -82,19 +82,30 @@ cts-corr: place-corr
 	  flow/xcorr_corr/clock.tcl flow/lib/padding.tcl -- \
 	  $(CORR_ORFS) do-cts
 
+route-corr: cts-corr
+	$(STAGE) $(CORR)/route.stamp $(CORR_RESULTS)/4_cts.odb $(CORR_RESULTS)/4_cts.sdc $(CORR_FLOW) \
+	  flow/xcorr_corr/route.tcl flow/lib/padding.tcl -- \
+	  $(CORR_ORFS) do-route
+
+final-corr: route-corr
+	$(STAGE) $(CORR)/final.stamp $(CORR_RESULTS)/5_route.odb $(CORR_RESULTS)/5_route.sdc $(CORR_FLOW) -- \
+	  $(CORR_ORFS) do-finish do-gds
+
 # one session a corner, each with only its own Liberty loaded
-abstract-corr: place-corr
-	$(STAGE) $(CORR)/abstract.stamp $(CORR_RESULTS)/3_place.odb constraints/xcorr_corr.func.sdc flow/lib/abstract.tcl -- \
+abstract-corr: final-corr
+	$(STAGE) $(CORR)/abstract.stamp $(CORR_RESULTS)/6_final.odb $(CORR_RESULTS)/6_final.spef \
+	  constraints/xcorr_corr.func.sdc flow/lib/abstract.tcl flow/lib/antenna_lef.sh -- \
 	  $(MAKE) --no-print-directory abstract-corr-views
 
 .PHONY: abstract-corr-views
 abstract-corr-views:
-	mkdir -p $(CORR)/abstract
+	rm -rf $(CORR)/abstract && mkdir -p $(CORR)/abstract
 	for corner in slow typical fast; do \
-	  env ODB=$(CORR_RESULTS)/3_place.odb SDC=constraints/xcorr_corr.func.sdc CORNER=$$corner \
-	    OUT=$(CORR)/abstract XCORR_ABSTRACT=1 XCORR_TEST_FREE=1 \
+	  env ODB=$(CORR_RESULTS)/6_final.odb SPEF=$(CORR_RESULTS)/6_final.spef SDC=constraints/xcorr_corr.func.sdc \
+	    CORNER=$$corner OUT=$(CORR)/abstract XCORR_ABSTRACT=1 XCORR_TEST_FREE=1 \
 	    $(OPENROAD) flow/lib/abstract.tcl > $(CORR)/abstract/$$corner.log 2>&1 || exit 1; \
 	done
+	flow/lib/antenna_lef.sh $(CORR)/abstract/xcorr_corr.lef
 
 # top
 synth-top: kit abstract-corr
@@ -121,6 +132,16 @@ cts-top: place-top
 	$(STAGE) $(TOP)/cts.stamp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW) \
 	  flow/xcorr_top/sram_clock.tcl flow/xcorr_top/clock.tcl flow/lib/padding.tcl -- \
 	  $(TOP_ORFS) do-cts
+
+route-top: cts-top
+	$(STAGE) $(TOP)/route.stamp $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW) \
+	  flow/xcorr_top/route.tcl flow/lib/padding.tcl -- \
+	  $(TOP_ORFS) do-route
+
+final-top: route-top
+	$(STAGE) $(TOP)/final.stamp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW) \
+	  $(CORR_RESULTS)/6_final.gds -- \
+	  $(TOP_ORFS) do-finish do-gds
 
 # trial synthesis of the partition at each accepted lag count, on copies of rtl/
 LAGS_TRIAL := 9 11 13
@@ -186,3 +207,6 @@ ci: ci-corr check-floorplan-test guards-test
 images: place-corr place-top
 	openroad -python -exit flow/lib/picture.py $(CORR_RESULTS)/3_place.odb runs/xcorr_corr_place.png 480
 	openroad -python -exit flow/lib/picture.py $(TOP_RESULTS)/3_place.odb runs/xcorr_top_place.png 720
+
+# the project's own checks
+include $(wildcard mk/*.mk)

@@ -7,12 +7,8 @@ read_liberty $kit/$liberty
 read_db $::env(ODB)
 set design [[ord::get_db_block] getName]
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
-
-if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__clkbuf*"]]} {
-  set_propagated_clock [all_clocks]
-}
+read_spef $::env(SPEF)
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUT)/${design}_$corner.lib
 

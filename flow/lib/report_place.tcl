@@ -77,16 +77,24 @@ dict for {unit figures} $units {
 # global route only for its overflow, not saved
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.2
-global_route -allow_congestion -congestion_report_file $::env(REPORT).congestion
+# Without -allow_congestion the router stops with an error when overflow
+# remains, and writes its congestion report only then.
+file delete -force $::env(REPORT).congestion
 set overflow 0
 set gcells 0
-if {[file exists $::env(REPORT).congestion]} {
+if {[catch {global_route -congestion_report_file $::env(REPORT).congestion} message]} {
+  if {![file exists $::env(REPORT).congestion]} {
+    utl::error FLW 940 "global route failed without a congestion report: $message"
+  }
   set handle [open $::env(REPORT).congestion]
   foreach {- count} [regexp -all -inline {overflow:([0-9]+)} [read $handle]] {
     incr overflow $count
     incr gcells
   }
   close $handle
+  if {$gcells == 0} {
+    utl::error FLW 941 "global route failed and its congestion report lists no overflow: $message"
+  }
 }
 line "overflow $overflow in $gcells gcell edges, layer adjustment 0.2"
 

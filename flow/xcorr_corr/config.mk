@@ -33,8 +33,7 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/xcorr_corr/scan.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/xcorr_corr/scan.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
 export PLACE_DENSITY = 0.62
@@ -46,4 +45,5 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/xcorr_corr/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lib/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/xcorr_corr/route.tcl
+export SKIP_REPORT_METRICS = 1

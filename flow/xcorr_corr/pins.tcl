@@ -19,7 +19,7 @@ set east [concat {acc_valid} [bus_bits {acc_data[*]}] {scan_out}]
 # met2 tracks lie at 0.23 + 0.46 k
 proc edge_pin {name x y} {
   set x [expr {0.23 + round(($x - 0.23) / 0.46) * 0.46}]
-  place_pin -pin_name $name -layer met2 -location [list $x $y] -pin_size {0.28 1.0}
+  place_pin -pin_name $name -layer met2 -location [list $x $y] -pin_size {0.28 1.0} -force_to_die_boundary
 }
 
 set count [expr {max([llength $west], [llength $east]) + 1}]

@@ -16,7 +16,8 @@ PARTITION = $(PROJECT_DIR)/build/flow/xcorr_corr/abstract
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 export ADDITIONAL_LEFS = $(KIT)/$(SRAM).lef $(PARTITION)/xcorr_corr.lef
 export ADDITIONAL_LIBS = $(KIT)/$(SRAM).lib $(PARTITION)/xcorr_corr_slow.lib
-export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
+  $(PROJECT_DIR)/build/flow/xcorr_corr/results/6_final.gds
 
 # corners
 KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -28,6 +29,7 @@ override export LIB_FILES = $(SLOW_LIB_FILES)
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_REPEATABLE_BUILD = 1
+export SKIP_REPORT_METRICS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 # The top's long adds (tracker, engine sums) missed by up to 6.7 ns as
 # ripple chains of fa cells, 1 ns each at ss. They are mapped for delay.
@@ -52,8 +54,7 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/xcorr_top/scan.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/xcorr_top/beside.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/xcorr_top/scan.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
 export PLACE_DENSITY = 0.55
@@ -65,4 +66,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/xcorr_top/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lib/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/xcorr_top/route.tcl
+# The antenna diodes on the long nets into the partitions and SRAMs add load
+# after repair; a wider slew margin keeps those nets inside the limit.
+export SLEW_MARGIN = 50

@@ -1,7 +1,8 @@
+source $::env(PROJECT_DIR)/flow/xcorr_top/beside.tcl
 source $::env(PROJECT_DIR)/flow/lib/scan.tcl
 
-# rough places for the chain order
-global_placement -skip_nesterov_place
+# The chains are stitched on the global placement, with the registers
+# beside the SRAMs already moved, so that they follow the placement.
 
 # Chains 0 to 3 run through the partitions, as the RTL connects them.
 # Chain 4 holds the top's clk_core registers and chain 5 its clk_reg
