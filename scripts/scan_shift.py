@@ -150,7 +150,7 @@ def cell_models(work):
     output = os.path.join(work, "cells.v")
 
     # The clock gates have no function in the Liberty file, so they are
-    # left out here and come from the own model.
+    # left out here and modelled in scan_shift_clkgate.v.
     run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {output}"],
         os.path.join(work, "cells.log"), timeout=300)
     return output
@@ -179,13 +179,16 @@ def simulate(work, sources, chains, cycles, top):
 
     with open(trace) as handle:
         words = [line.split() for line in handle if line.strip()]
-    if len(words) != len(pattern) or any(len(word) != 2 or len(word[1]) != chains for word in words):
+    if len(words) != len(pattern) or any(len(word) != 3 or len(word[2]) != chains for word in words):
         raise ScanError(f"the trace {trace} holds {len(words)} of {len(pattern)} cycles or is malformed")
+
+    # each chain is read only in the cycles in which its clock shifts
     measured = []
     for chain in range(chains):
         column = chains - 1 - chain
-        sent = "".join(word[0][column] for word in words)
-        received = "".join(word[1][column] for word in words)
+        shifting = [word for word in words if word[2][column] == "1"]
+        sent = "".join(word[0][column] for word in shifting)
+        received = "".join(word[1][column] for word in shifting)
         measured.append(delay(sent, received))
     return measured
 

@@ -9,6 +9,9 @@ module scan_shift_tb #(
 `endif
 
   logic              clock = 1'b0;
+  logic              reg_enable = 1'b0;
+  logic              reg_clock;
+  logic [CHAINS-1:0] shifts;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
   logic [CHAINS-1:0] pattern [CYCLES];
@@ -20,7 +23,7 @@ module scan_shift_tb #(
     .rst_core_n (1'b1),
     .smp_data   (32'd0),
     .smp_win    (1'b0),
-    .clk_reg    (clock),
+    .clk_reg    (reg_clock),
     .rst_reg_n  (1'b1),
     .reg_req    (1'b0),
     .reg_we     (1'b0),
@@ -53,8 +56,18 @@ module scan_shift_tb #(
   );
 `endif
 
-  // both clocks shift together at 25 MHz
+  // shift clock, 25 MHz
   always #20 clock = ~clock;
+
+  // clk_reg pulses on every other clk_core edge, so that a chain which
+  // mixes the two domains drops or repeats bits
+  assign reg_clock = clock & reg_enable;
+
+`ifdef SCAN_SHIFT_TOP
+  assign shifts = {reg_enable, 5'b11111};
+`else
+  assign shifts = 1'b1;
+`endif
 
   // scan_in changes on the falling edge and scan_out is read just before
   // the next rising one, so a chain of n registers reads back n cycles late
@@ -64,8 +77,9 @@ module scan_shift_tb #(
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clock);
       scan_in = pattern[cycle];
+      reg_enable = cycle[0];
       #19;
-      $fdisplay(trace, "%b %b", scan_in, scan_out);
+      $fdisplay(trace, "%b %b %b", scan_in, scan_out, shifts);
     end
     $fclose(trace);
     $finish;
