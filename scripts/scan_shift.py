@@ -132,6 +132,10 @@ def domains(design, clocks):
     result = {}
     for clock in clocks:
         registers, partitions = design.clocked(clock)
+        both = registers & counted
+        if both:
+            raise ScanError(f"{len(both)} registers of {design.path} are clocked from more than one port,"
+                            f" for example {sorted(both)[0]}")
         result[clock] = (registers, partitions)
         counted |= registers
     missing = design.registers - counted
