@@ -10,6 +10,13 @@ gds = "build/flow/xcorr_top/results/6_final.gds"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
+# scan is stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the registers at the floorplan and the chains are stitched after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xcorr_top.func.sdc"]

@@ -49,16 +49,13 @@ proc scan_port_net {name} {
   return [$bterm getNet]
 }
 
-# Moves an output port onto a net. A tie cell that drove it alone goes.
+# Drives an output port from a net through a buffer beside the port, so
+# that the port meets no logic. A tie cell that drove it alone goes.
 proc scan_drive_port {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
-  if {$old eq $net} {
-    return
-  }
   $bterm disconnect
-  $bterm connect $net
   foreach iterm [$old getITerms] {
     set inst [$iterm getInst]
     if {[string match *conb* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
@@ -68,6 +65,17 @@ proc scan_drive_port {name net} {
   if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
     odb::dbNet_destroy $old
   }
+
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+  set base [regsub -all {[^A-Za-z0-9_]} $name _]
+  set buffer [odb::dbInst_create $block $master "${base}_buffer"]
+  set port_net [odb::dbNet_create $block "${base}_port"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  $bterm connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
 }
 
 # output net of a register, made when Q drives nothing yet

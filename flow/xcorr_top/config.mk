@@ -67,6 +67,3 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/xcorr_top/route.tcl
-# The antenna diodes on the long nets into the partitions and SRAMs add load
-# after repair; a wider slew margin keeps those nets inside the limit.
-export SLEW_MARGIN = 50
