@@ -26,7 +26,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 .PHONY: all kit synth-corr floorplan-corr gplace-corr place-corr cts-corr abstract-corr route-corr final-corr \
 	synth-top floorplan-top place-top cts-top route-top final-top ci-corr check-floorplan-corr \
-	check-floorplan-top check-floorplan-test guards-test ci lags-trial images
+	check-floorplan-top check-floorplan-test guards-test ci lags-trial images signoff
 
 all: place-corr place-top
 
@@ -207,6 +207,29 @@ ci: ci-corr check-floorplan-test guards-test
 images: place-corr place-top
 	openroad -python -exit flow/lib/picture.py $(CORR_RESULTS)/3_place.odb runs/xcorr_corr_place.png 480
 	openroad -python -exit flow/lib/picture.py $(TOP_RESULTS)/3_place.odb runs/xcorr_top_place.png 720
+
+# Sign-off of both levels from their final databases, then the project's
+# own checks. Every step runs, and the target fails if any step failed.
+SIGNOFF_STEPS := \
+  "signoff run signoff/xcorr_corr.toml -j 4 --record" \
+  "signoff run signoff/xcorr_top.toml -j 4 --record" \
+  "$(MAKE) --no-print-directory scan-shift-corr" \
+  "$(MAKE) --no-print-directory scan-shift-top" \
+  "$(MAKE) --no-print-directory flat-timing" \
+  "$(MAKE) --no-print-directory layout-figures" \
+  "scripts/xcheck.sh" \
+  "scripts/register_depth.py $(TOP_RESULTS)/1_synth.v" \
+  "scripts/register_depth.py $(TOP_RESULTS)/6_final.v"
+
+.PHONY: signoff
+signoff: final-corr final-top
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  sh -c "$$step" || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "make signoff: failed steps:$$failed\n"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # the project's own checks
 include $(wildcard mk/*.mk)

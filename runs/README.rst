@@ -7,8 +7,8 @@ ff_n40C_1v95, with the SDC's 5% derates and uncertainty and ideal clocks
 (propagated after the clock tree), first with placement parasitics and then
 (in parentheses) with those of a global route. Overflow is that global
 route's, on met1 to met4 for the partition and met1 to met5 for the top, at
-a layer adjustment of 0.2. No run has reached detailed routing, so no DRC
-count exists yet. Figures that rest on the partition's abstract or on the
+a layer adjustment of 0.2 unless the record says otherwise. Routed rows
+give sign-off's extracted figures and its DRC count. Figures that rest on the partition's abstract or on the
 SRAMs' typical-only view are estimates. The first top run read a working
 copy of the tracker that its commit later replaced.
 
@@ -18,6 +18,7 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 `lags_trial`_          partition  synthesis  n/a                n/a        n/a       n/a       n/a   193,314 um2 of cells
 `xcorr_corr_place`_    partition  placement  +1.70 (+1.12)      0          +0.10     3,675     n/a   567.64 x 707.20 um
 `xcorr_corr_place`_    partition  clock      +1.43              0          +0.03     n/a       n/a   567.64 x 707.20 um
+`xcorr_corr_route`_    partition  routed     +1.99              0          +0.051    0         0     234,480 um2 of cells
 `xcorr_top_place`_ 1   top        placement  -6.59              -997.9     +0.08     11,957    n/a   L in 2,400 um
 `xcorr_top_place`_ 2   top        placement  -6.67              -489.5     +0.11     1,986     n/a   L in 2,400 um
 `xcorr_top_place`_ 3   top        placement  +2.33 (-0.58)      0          +0.12     2,239     n/a   L in 2,400 um
@@ -31,6 +32,7 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 .. _lags_trial: lags_trial.rst
 .. _xcorr_corr_place: xcorr_corr_place.rst
 .. _xcorr_top_place: xcorr_top_place.rst
+.. _xcorr_corr_route: xcorr_corr_route.rst
 
 The outline of the top is described in `xcorr_top_outline`_.
 
