@@ -1,10 +1,11 @@
 set title "flat timing"
 source [file join [file dirname [info script]] flat_load.tcl]
 
-# Every figure through an SRAM rests on the macro's typical-only view.
 proc ns {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
 }
+
+# Every figure through an SRAM rests on the macro's typical-only view.
 proc estimate {path_end} {
   foreach pin [[$path_end path] pins] {
     set instance [$pin instance]
@@ -22,9 +23,8 @@ proc startpoint {path_end} {
 }
 set slacks {}
 proc record {label path_end} {
-  set slack [ns [$path_end slack]]
-  lappend ::slacks [list $label $slack]
-  return $slack
+  lappend ::slacks [list $label [$path_end slack]]
+  return [ns [$path_end slack]]
 }
 
 # worst slack by path group
@@ -65,7 +65,7 @@ foreach partition $partitions {
   lappend levels $partition [get_cells -quiet $partition/*]
 }
 foreach {level endpoints} $levels {
-  set path_end [lindex [find_timing_paths -to $endpoints -path_delay $delay] 0]
+  set path_end [lindex [find_timing_paths -to $endpoints -path_delay $delay -sort_by_slack] 0]
   if {$path_end eq ""} {
     fail "no constrained path ends in $level"
     continue
@@ -101,7 +101,7 @@ if {$mode eq "func"} {
       "SRAM port 1 to capture" [list -from [get_pins $sram/clk1] -to $capture] \
       "capture to adder" [list -from $capture -to $adder]]
     foreach {stage selection} $stages {
-      set path_end [lindex [find_timing_paths {*}$selection -path_delay $delay] 0]
+      set path_end [lindex [find_timing_paths {*}$selection -path_delay $delay -sort_by_slack] 0]
       if {$path_end eq ""} {
         fail "$bank: no path found from $stage"
         continue
@@ -116,10 +116,12 @@ if {$mode eq "func"} {
 }
 
 # verdict
-set negative [lsearch -all -inline -index 1 -real -glob $slacks -*]
 out ""
-foreach item $negative {
-  fail "[lindex $item 0]: slack [lindex $item 1] ns"
+foreach item $slacks {
+  lassign $item label slack
+  if {$slack < 0} {
+    fail "$label: slack [ns $slack] ns"
+  }
 }
 if {[llength $failures]} {
   out "FLAT FAIL [llength $failures] problems, see above"
