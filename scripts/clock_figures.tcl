@@ -106,8 +106,9 @@ foreach partition $partitions {
   row "clk_core, $partition own" [lmap time [dict get $levels $partition] {expr {$time - $root}}]
 }
 row "clk_core, flat" [dict values $registers]
+# the SRAM clock pins load the tree as the typical-only view gives them
 if {[dict size $srams]} {
-  row "clk_core, SRAM clock pins" [dict values $srams]
+  row "clk_core, SRAM clock pins, ESTIMATE" [dict values $srams]
 }
 
 # clk_reg at the top
