@@ -1,10 +1,10 @@
 # flat timing and layout figures across the top and its four partitions
 FLAT := build/flat
 FLAT_OUT ?= $(FLAT)/final
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(FLAT_OUT)/xcorr_top.v
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
-FLAT_PARTITION_NETLIST ?= $(CORR_RESULTS)/6_final.v
+FLAT_PARTITION_NETLIST ?= $(FLAT_OUT)/xcorr_corr.v
 FLAT_PARTITION_SPEF ?= $(CORR_RESULTS)/6_final.spef
 FLAT_PARTITION_ODB ?= $(CORR_RESULTS)/6_final.odb
 FLAT_SRAM_LIB ?= $(KIT)/$(SRAM).lib
@@ -21,8 +21,18 @@ env MODE=$(1) CORNER=$(2) SDC=$(or $(5),constraints/xcorr_top.$(1).sdc) CELL_LIB
   $(STA) $(3) > $(basename $(4)).log 2>&1
 endef
 
+# The netlists are written from the final databases with the antenna
+# diodes that the flow's 6_final.v leaves out, since the SPEF names them.
+$(FLAT_OUT)/xcorr_top.v: $(FLAT_TOP_ODB) scripts/flat_netlist.tcl
+	mkdir -p $(FLAT_OUT)
+	env ODB=$< OUT=$@ EXTRA_LIBS=$(FLAT_SRAM_LIB) openroad -no_init -no_splash -threads 1 -exit scripts/flat_netlist.tcl
+
+$(FLAT_OUT)/xcorr_corr.v: $(FLAT_PARTITION_ODB) scripts/flat_netlist.tcl
+	mkdir -p $(FLAT_OUT)
+	env ODB=$< OUT=$@ openroad -no_init -no_splash -threads 1 -exit scripts/flat_netlist.tcl
+
 # one session for each mode and corner, all four at once
-flat-timing:
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)
 	mkdir -p $(FLAT_OUT)
 	( $(call flat_sta,func,ss,scripts/flat_timing.tcl,$(FLAT_OUT)/timing_func_ss.rpt) ) & func_ss=$$!; \
 	( $(call flat_sta,shift,ss,scripts/flat_timing.tcl,$(FLAT_OUT)/timing_shift_ss.rpt) ) & shift_ss=$$!; \
@@ -38,7 +48,7 @@ flat-timing:
 	done; \
 	test -z "$$failed" || { echo "flat timing failed:$$failed"; exit 1; }
 
-layout-figures:
+layout-figures: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)
 	mkdir -p $(FLAT_OUT)
 	( env TOP_ODB=$(FLAT_TOP_ODB) PARTITION_ODB=$(FLAT_PARTITION_ODB) REPORT=$(FLAT_OUT)/utilization.rpt \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/layout_figures.tcl > $(FLAT_OUT)/utilization.log 2>&1 ) & layout=$$!; \
@@ -53,7 +63,7 @@ layout-figures:
 # the clock port's net, a clock defined on a data port, and the partition's
 # database given as the top's.
 FLAT_TEST := $(FLAT)/test
-flat-timing-test:
+flat-timing-test: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)
 	mkdir -p $(FLAT_TEST)
 	! $(call flat_sta,func,ss,scripts/flat_timing.tcl,$(FLAT_TEST)/spef.rpt,,tests/cases/flat_partition_clock_net_only.spef)
 	grep -q "FLAT FAIL [0-9]* loaded drivers have no parasitics" $(FLAT_TEST)/spef.log
