@@ -165,7 +165,14 @@ proc level_figures {name path} {
 
   out "$name ([file normalize $path])"
   out [format "  core less %d notch(es)          %12.1f um2" [llength $notches] $core_area]
-  out [format "  macros with halo, %2d           %12.1f um2" [llength $macros] $blocked]
+  out [format "  macros with %.0f um halo         %12.1f um2" $::halo $blocked]
+  set kinds {}
+  foreach macro $macros {
+    dict incr kinds [lindex $macro 1]
+  }
+  dict for {master count} $kinds {
+    out [format "    %-36s %6d" $master $count]
+  }
   out [format "  available                      %12.1f um2" $available]
   out [format "  standard cells, %6d         %12.1f um2" $cells $cell_area]
   out [format "  utilization                    %12.1f %%" [expr {100.0 * $cell_area / $available}]]
