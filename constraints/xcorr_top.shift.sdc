@@ -55,6 +55,19 @@ set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_
 # asynchronous assertion, see above
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
+# clk_core and clk_reg crossings
+# The shift clocks are as unrelated as the functional ones, and no chain
+# crosses from one to the other. The functional crossings still exist in
+# this mode, into the same synchronizers, so they keep the functional mode's
+# bound and no hold check.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# asynchronous crossing, see above
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# asynchronous crossing, see above
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# asynchronous crossing, see above
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
 # slew limit
 # The SRAM address and mask pins carry 0.04 ns in their view, which no kit
 # cell meets. OpenSTA sets a limit only on a whole design, so they are held

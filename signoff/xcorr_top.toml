@@ -6,9 +6,11 @@ synth = "build/flow/xcorr_top/results/1_synth.v"
 odb = "build/flow/xcorr_top/results/6_final.odb"
 gds = "build/flow/xcorr_top/results/6_final.gds"
 
+# the flow's copy of the SRAM LEF, with a gate area on every input pin
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # scan is stitched after global placement
 [[inserted]]

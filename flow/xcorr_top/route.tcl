@@ -1,9 +1,6 @@
 source $::env(PROJECT_DIR)/flow/lib/padding.tcl
 
-# Less of met1 and met2 for the global route, so that the detailed router
-# finds room for pin access on the lower layers and moves long runs up.
-set_global_routing_layer_adjustment met1 0.6
-set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
-set_global_routing_layer_adjustment met5 0.15
+# The partition's lower-layer adjustments left the top's global route with
+# overflow after the clock tree; the platform's 0.2 routed its placement
+# without any.
+set_global_routing_layer_adjustment met1-met5 0.2
