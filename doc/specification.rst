@@ -442,6 +442,23 @@ margins: 1,225.58 um. Across its width it holds two partitions and their
 channel: 1,166.16 um. The leg depth sets the box at 2,452 um (L area
 4.51 mm2), grown from the plan's 2,400 um before RTL freeze.
 
+The RTL was frozen with commit b5cbdc4, the last change to ``rtl/``, and the
+outline with it. The die is the polygon with the vertices below, in um from
+its south-west corner, and its area is 4,509,456 um2 (4.51 mm2). It never
+grows. Later RTL changes need a reason from a report, a review or a failing
+test.
+
+=======  ==========  ==========
+Vertex   x (um)      y (um)
+=======  ==========  ==========
+1        0           0
+2        2452        0
+3        2452        1226
+4        1226        1226
+5        1226        2452
+6        0           2452
+=======  ==========  ==========
+
 Samples and ``clk_core`` enter on the west edge, and the register port, scan
 and test pins on the south edge. The ``trg_`` pins leave on the inner edges of
 the notch where no bank covers them. The partitions route on met1 to met4 with
