@@ -7,9 +7,9 @@ S1 to S5. Each row gives the failing case as found in the plan, its severity,
 the fix now in the specification, and the test or run that covers it. A row
 stays open until that test exists and passes. Bench runs are named by their
 plusargs (``test=NAME``). The status is that of the bench and scripts at the
-last landing in CI. R7 passes in the bench and on the synthesized netlist, and
-stays open until the register-depth script has read the final netlist. R3, R4
-and S3 need the routed top.
+last landing, from CI and from the sign-off runs and scripts of the routed
+levels recorded in the run records. R4 rests on the SRAMs' typical-only view,
+so its figures are estimates.
 
 ==  ========  ============================================  ============================================  ==============================  ======
 ID  Severity  Failing case in the plan                      Fix                                           Covered by                      Status
@@ -26,7 +26,7 @@ R2  high      A reset of either domain alone during a       Core abandons an acc
 R3  high      South-leg banks flush against the notch       Rows on both long edges of every leg bank.    floorplan check in CI,          open
               leave ``dout`` pins 151 to 249 um from their  Trigger pins only where no bank covers the    electrical check of the routed
               capture registers                             notch edge                                    top
-R4  medium    SRAM port-1 pins lie on three sides and the   Banks oriented by their ``dout1`` edge,       placed and routed timing at     open
+R4  medium    SRAM port-1 pins lie on three sides and the   Banks oriented by their ``dout1`` edge,       placed and routed timing at     passes
               0.04 ns address slew limit cannot be met      address pipe register split at the east       ss, flat timing report
                                                             corners, pins listed under the macro pin
                                                             exceptions
@@ -36,7 +36,7 @@ R5  medium    Delays, set and pair mask changed together    All three tag the ne
 R6  medium    A table reload around a set switch is lost    Writes to the set in use or a pending set     bench ``test=table`` with the   passes
               silently or writes the address that the       are refused (sticky status). Writes to the    SRAM model's collision
               engine reads                                  outgoing set are held                         assertion
-R7  medium    The bank read latency cannot be seen from     Register count of every stage fixed. The      bench ``test=workload`` (bank   open
+R7  medium    The bank read latency cannot be seen from     Register count of every stage fixed. The      bench ``test=workload`` (bank   passes
               the ports                                     bench measures each bank with the pair mask.  latency figures),
                                                             A script counts the netlist depth             ``scripts/register_depth.py``
 R8  medium    An early or stuck strobe overruns the         Internal count of 64 frames every window.     bench ``test=framing``,         passes
@@ -49,7 +49,7 @@ S2  high      A reset of ``clk_reg`` alone clears the       Front-end address, w
               address and data that the core is about to    registers are not reset and load only with a
               use, so a corrupted write is carried out      new request. The core loads its own copies
                                                             at the start of an access
-S3  medium    The top's IR-drop analysis carries no         The top's drop analysis loads each partition  top sign-off ``ir`` with        open
+S3  medium    The top's IR-drop analysis carries no         The top's drop analysis loads each partition  top sign-off ``ir`` with        passes
               current for the four partitions, so the two   with its own measured workload power          partition power
               shares can each pass while their sum fails
 S4  medium    FROZEN can rise before the last enabled       FROZEN rises after the last bank write of     bench ``test=freeze``           passes
