@@ -138,10 +138,19 @@ route-top: cts-top
 	  flow/xcorr_top/route.tcl flow/lib/padding.tcl -- \
 	  $(TOP_ORFS) do-route
 
+# The last slew, capacitance and hold misses are repaired on the routed
+# database (flow/xcorr_top/eco.tcl). The flow's final report stops on the
+# outline's reserved obstructions, so flow/lib/final.tcl writes the results.
 final-top: route-top
 	$(STAGE) $(TOP)/final.stamp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW) \
-	  $(CORR_RESULTS)/6_final.gds -- \
-	  $(TOP_ORFS) do-finish do-gds
+	  $(CORR_RESULTS)/6_final.gds flow/lib/final.tcl flow/xcorr_top/eco.tcl flow/lib/eco_round.tcl \
+	  flow/lib/padding.tcl constraints/xcorr_top.func.sdc -- \
+	  sh -c '$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	    env PROJECT_DIR=$(PROJECT_DIR) ECO_IN=$(TOP_RESULTS)/6_1_fill.odb ECO_OUT=$(TOP_RESULTS)/6_1_eco.odb XCORR_TEST_FREE=1 \
+	      $(OPENROAD) flow/xcorr_top/eco.tcl > $(TOP)/logs/6_1_eco.log 2>&1 && \
+	    env INPUT=$(TOP_RESULTS)/6_1_eco.odb RESULTS=$(TOP_RESULTS) REPORTS_DIR=$(PROJECT_DIR)/$(TOP)/reports \
+	      EXTRA_LIBS="$(TOP_LIBS)" $(OPENROAD) flow/lib/final.tcl > $(TOP)/logs/6_final.log 2>&1 && \
+	    $(TOP_ORFS) do-gds'
 
 # trial synthesis of the partition at each accepted lag count, on copies of rtl/
 LAGS_TRIAL := 9 11 13

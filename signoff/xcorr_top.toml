@@ -19,6 +19,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the registers at the floorplan and the chains are stitched after global placement"
 
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request", "u_regs.acknowledge"]
+reason = "register port handshake: the request enters u_regs.u_request_sync in clk_core, the acknowledge u_regport.u_acknowledge_sync in clk_reg"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage"]
+reason = "asynchronous reset, released through its own two-stage synchronizer in clk_reg"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage"]
+reason = "asynchronous reset, released through its own two-stage synchronizer in clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.request_write", "u_regport.request_data", "u_regport.request_addr"]
+reason = "request fields held in clk_reg from before the request rises until the acknowledge returns, loaded in clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_regport.reg_rdata"]
+reason = "read data held in clk_core until the request falls, loaded in clk_reg only after the synchronized acknowledge"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xcorr_top.func.sdc"]
