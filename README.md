@@ -10,11 +10,26 @@ with four instances of the hardened correlator partition `xcorr_corr`, seven
 correlation banks and a lag-path table in `sky130_sram_1kbyte_1rw1r_32x256_8`
 macros.
 
-![Placed top level](runs/xcorr_top_place.png)
+![Routed top level](runs/xcorr_top_final.png)
 
-The design is not signed off. It has been placed at both levels, and clock
-trees have been built once at each level as trials (see the placement
-records). Routing, GDS and the full sign-off run have not been done yet.
+The design is not signed off. The partition passes sign-off in both modes
+(SIGNOFF PASS). The top is routed with its GDS and passes DRC, LVS,
+antennas, IR drop, crossings, equivalence with its synthesized netlist and
+the bench on its netlist. Its hold misses on four scan-path endpoints, the
+slew and capacitance misses at the clock port and on long nets, the clock
+slew on some leaves, and the comparison with the RTL are open, each in
+`signoff/pending`. A repair round on the routed top was tried and made
+these worse, so it is kept apart (`make eco-top`, see the top's routing
+record).
+
+## RTL freeze and outline
+
+The RTL is frozen at commit b5cbdc4, the last change to `rtl/`. Later RTL
+changes need a reason from a report, a review or a failing test. The outline
+is fixed with it: an L whose vertices are (0, 0), (2452, 0), (2452, 1226),
+(1226, 1226), (1226, 2452) and (0, 2452) in um, with a die area of
+4,509,456 um2 (4.51 mm2). The partition is 567.64 x 707.20 um, set at 50%
+of its synthesized cell area.
 
 ## Targets and results
 
@@ -24,63 +39,62 @@ records). Routing, GDS and the full sign-off run have not been done yet.
 | Trigger latency, last decision of a window | at most 160 cycles | 140 | bench `test=workload` |
 | Bank read latency, worst bank | at most 4 cycles | 4 (every bank) | bench `test=workload` |
 | Bank read latency spread | 0 | 0 | bench `test=workload` |
-| Register depth, engine address to adder register | 4 for every bank | 4 (synthesized netlist) | `scripts/register_depth.py` |
-| Partition size | about 16,000 cells, LAGS 9 to 13 | 16,694 logic cells at 13 lags | LAGS trial synthesis (runs/lags_trial.rst) |
-| Top's own size | about 12,000 cells | 14,952 logic cells with adders mapped for delay (9,331 with the stock adder map) | LAGS trial synthesis, top placement record |
-| Core clock at ss_100C_1v60, placed, partition | WNS no worse than -0.67 ns | +1.70 ns (+1.12 ns with global-route parasitics) | partition placement record |
-| Core clock at ss_100C_1v60, placed, top | WNS no worse than -0.67 ns | +2.18 ns (+0.60 ns with global-route parasitics) | top placement record, run 7 |
-| Outline | L, fixed at RTL freeze | 2,452 um box, 4.51 mm2 (not yet frozen) | top outline record |
-| Core clock, routed and extracted | 13.333 ns at ss, hold at ff | not run | |
-| Bank round trips, flat timing | close at ss | not run | |
-| Static IR drop | 2.0% top, 1.0% partition | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Register depth, engine address to adder register | 4 for every bank | 4 in the synthesized and the final netlist | `scripts/register_depth.py` |
+| Partition size | about 16,000 cells | 17,241 synthesized cells | partition sign-off |
+| Top's own size | about 12,000 cells | 15,528 synthesized cells | top sign-off |
+| Partition, setup at ss and hold at ff, extracted | no violation | +1.99 ns and +0.051 ns, both modes | partition sign-off (runs/xcorr_corr_route.rst) |
+| Partition DRC, LVS, antennas, IR drop | clean, 1.0% | clean, 0.016% | partition sign-off |
+| Top, setup at ss and hold, extracted | no violation | setup +0.695 ns; hold -0.024 ns at tt and -0.011 ns at ff on 4 scan-path endpoints (open) | top sign-off (runs/xcorr_top_route.rst) |
+| Top DRC, LVS, antennas, IR drop | clean, 2.0% | clean, 0.058% with each partition's 21.76 mW | top sign-off |
+| Top slew, capacitance, clock slew | within limits | 806 pins over 0.5 ns at ss, the clock port 220 fF, clock slew 400 ps at tt (open) | top sign-off |
+| Bank round trips, flat timing at ss | close | every stage of all seven banks positive, worst +3.21 ns (bank 6, SRAM to capture register, estimate) | `make flat-timing` |
+| Flat hold at ff | no violation | -0.060 ns on the scan path that the top's sign-off reports (open) | `make flat-timing` |
+| Scan shift, every chain | pass | 6 chains at the top and 1 in the partition pass | `make scan-shift-top scan-shift-corr` |
+| Outline | L, fixed at RTL freeze | 4.51 mm2 | this page |
 
-Bench, coverage and mutants pass at both levels in CI (lines and branches 100%,
-mutants 29 of 30 and 18 of 20 in control logic at the top, with the three
-survivors and why no port shows them in the bench record). Placement figures
-are with ideal clocks, before the clock tree and timing repair.
-
-## Closed and open
-
-Closed: the specification and interface description, the reference model and
-the self-checking testbench, the RTL at 13 lags, constraints by mode at both
-levels, the floorplans of both levels, scan insertion, and placement of both
-levels within the setup target.
-
-Open: clock trees, routing, antenna repair and GDS of both levels, partition
-abstracts from the routed partition, the full sign-off run, flat timing, the
-scan shift simulation, and the IR-drop analysis with each partition's own
-power. The partition's global route did not converge in a trial at its
-placed utilization of 60% on met1 to met4, so its floorplan and placement
-settings need work before routing. The top's global route still overflows on
-201 gcell edges. RTL freeze has not been declared, so the outline is not yet
-fixed.
+Figures that rest on the SRAMs' typical-only view are estimates. The
+sign-off figures are recorded in `runs/signoff.csv` by `signoff run
+--record`.
 
 ## Sign-off
 
 The sign-off is the installed `signoff` command, configured in
 `signoff/xcorr_top.toml` and `signoff/xcorr_corr.toml`. The limits in
 `signoff/*.limits.toml` are the specification's and are not edited here.
-The project's own scripts cover what the command does not measure: the
-register depth of the bank read path (`scripts/register_depth.py`) and the
-four-state check after reset (`scripts/xcheck.sh`).
+Open items stand in `signoff/pending` with their figures. The project's own
+scripts cover what the command does not measure:
+
+| Script | Checks |
+| --- | --- |
+| `scripts/register_depth.py` | register count from the engine's address register to each bank's adder register |
+| `scripts/xcheck.sh` | no control output unknown after reset, in a four-state simulation (Icarus) |
+| `scripts/scan_shift.py` | every scan chain of both levels shifts through exactly its registers |
+| `scripts/flat_timing.tcl` | setup and hold across the top and its four partitions, with the seven bank round trips |
+| `scripts/layout_figures.tcl`, `scripts/clock_figures.tcl` | utilization, clock insertion delay and skew per level and flat |
+| `scripts/check_floorplan.tcl` | floorplan and scan targets of a placed level |
+
+Each script is seen to fail on a bad input from `tests/cases/`, and fails
+when it cannot run.
 
 ## Building and testing
 
 The tools are those of the machine: the `signoff` command, Verilator, Icarus
 Verilog, Yosys with the slang front end, OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`), and the sky130 PDK (`$PDK_ROOT`). The test command is
+(`$FLOW_HOME`), KLayout and the sky130 PDK (`$PDK_ROOT`). The test command is
 
     .ci/run
 
 which runs the bench, coverage and mutants at both levels, the four-state
-check, the partition through placement with the flow's guards and the early
-sign-off, the top's synthesis with its early sign-off and the register-depth
-check, and each own check on a bad input. The flow is driven by make:
+check, the partition through global placement with the flow's guards and the
+early sign-off, the routed partition's abstract, the top's synthesis with
+its early sign-off and the register-depth check, and each own check on a bad
+input. The flow is driven by make:
 
-    make place-corr      # partition: synthesis, floorplan, scan, placement
-    make place-top       # top, from the placed partition's abstract
-    make check-floorplan-corr check-floorplan-top
+    make final-corr      # partition to GDS
+    make abstract-corr   # its LEF and one Liberty view per corner
+    make final-top       # top to GDS
+    make eco-top         # repair round on the routed top, kept apart (not signed off)
+    make signoff         # both levels, the sign-off command and the own scripts
 
 Build outputs go to `build/`.
 
