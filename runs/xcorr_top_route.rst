@@ -129,8 +129,10 @@ the bench, coverage and mutants::
   SIGNOFF FAIL xcorr_top (not signed off): 26 passed; failed: rtl, slack, clocks, electrical
 
 The four failed groups are those of the first run, listed in
-``signoff/pending`` with their figures. That run was made before the list
-existed, so it reads FAIL rather than OPEN.
+``signoff/pending`` with their figures. A second run on the same layout with
+that list in place reads::
+
+  SIGNOFF OPEN xcorr_top (not signed off): 27 passed; open: rtl, slack, clocks, electrical
 
 The comparison with the RTL pairs registers by name. Synthesis names the
 registers of unpacked arrays by chunk (``u_input.taps[1][100]`` for an array
