@@ -133,6 +133,167 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {$changed_now == 0} break
 }
 
+# A net that stays slow behind the largest drive of its function runs a long
+# detour (round an SRAM, 1 to 2 kohm of wire on the routed top). It gets a
+# buffer half way along its route from the driver to the load nearest the
+# middle of its loads, on a route point outside every macro, so that each
+# half carries about half the wire. A route under 200 um is left, since a
+# buffer would not split much wire there.
+proc eco_route_middle {net driver_xy loads_xy macros} {
+  set decoder [odb::dbWireDecoder]
+  set cx 0.0
+  set cy 0.0
+  foreach xy $loads_xy {
+    set cx [expr {$cx + [lindex $xy 0]}]
+    set cy [expr {$cy + [lindex $xy 1]}]
+  }
+  set cx [expr {$cx / [llength $loads_xy]}]
+  set cy [expr {$cy / [llength $loads_xy]}]
+  # route points joined by the segments between them; vias join points of
+  # equal place, so layers are not told apart
+  set edges [dict create]
+  set last {}
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set last {}
+      continue
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+    set point [lrange [$decoder getPoint] 0 1]
+    dict lappend edges $point
+    if {[llength $last] && $last ne $point} {
+      set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      dict lappend edges $point [list $last $length]
+      dict lappend edges $last [list $point $length]
+    }
+    set last $point
+  }
+  if {![dict size $edges]} {
+    return {{} 0}
+  }
+  # Paths of one net may end a via's width apart as stored: points within
+  # 2 um are joined.
+  set points [dict keys $edges]
+  set gap [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i] xi yi
+    for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
+      lassign [lindex $points $j] xj yj
+      set length [expr {abs($xi - $xj) + abs($yi - $yj)}]
+      if {$length <= $gap} {
+        dict lappend edges [lindex $points $i] [list [lindex $points $j] $length]
+        dict lappend edges [lindex $points $j] [list [lindex $points $i] $length]
+      }
+    }
+  }
+  proc nearest {edges x y} {
+    set best {}
+    foreach point [dict keys $edges] {
+      set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best eq "" || $d < $best_d} {
+        set best $point
+        set best_d $d
+      }
+    }
+    return $best
+  }
+  set source [nearest $edges {*}$driver_xy]
+  set target [nearest $edges $cx $cy]
+  # shortest route distances from the driver's end
+  set dist [dict create $source 0]
+  set from [dict create]
+  set open [list $source]
+  while {[llength $open]} {
+    set open [lsort -command [list apply {{dist a b} {
+      expr {[dict get $dist $a] - [dict get $dist $b]}
+    }} $dist] $open]
+    set point [lindex $open 0]
+    set open [lrange $open 1 end]
+    foreach edge [dict get $edges $point] {
+      lassign $edge next length
+      set d [expr {[dict get $dist $point] + $length}]
+      if {![dict exists $dist $next] || $d < [dict get $dist $next]} {
+        dict set dist $next $d
+        dict set from $next $point
+        lappend open $next
+      }
+    }
+  }
+  if {![dict exists $dist $target]} {
+    return {{} 0}
+  }
+  set total [dict get $dist $target]
+  # the route point nearest half way, outside the macros
+  set best {}
+  set point $target
+  while {1} {
+    lassign $point x y
+    set inside 0
+    foreach box $macros {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    set off [expr {abs([dict get $dist $point] - $total / 2.0)}]
+    if {!$inside && ($best eq "" || $off < $best_off)} {
+      set best $point
+      set best_off $off
+    }
+    if {![dict exists $from $point]} break
+    set point [dict get $from $point]
+  }
+  return [list $best $total]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {5 * $dbu}]
+    lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set driver ""
+  set driver_xy {}
+  set loads_xy {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set driver_xy [list $x $y]
+    } else {
+      lappend loads_xy [list $x $y]
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$driver eq "" || $worst <= $eco_slew || [[$driver getMaster] isBlock] || [llength [$net getBTerms]]
+      || ![llength $loads_xy] || [eco_stronger [[$driver getMaster] getName]] ne ""} continue
+  lassign [eco_route_middle $net $driver_xy $loads_xy $macros] point route
+  if {![llength $point] || $route < 200 * $dbu} {
+    puts "eco: [$net getName] stays at [format %.3f $worst] ns, route [format %.0f [expr {double($route) / $dbu}]] um"
+    continue
+  }
+  set x [expr {double([lindex $point 0]) / $dbu}]
+  set y [expr {double([lindex $point 1]) / $dbu}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $eco_split_buffer -location [list $x $y] \
+    -buffer_name eco_split -net_name eco_split
+  puts "eco: [$net getName] at [format %.3f $worst] ns, route [format %.0f [expr {double($route) / $dbu}]] um, split by a buffer at ([format %.1f $x], [format %.1f $y])"
+  incr split
+}
+puts "eco: $split slow nets split"
+
 # timing against the extracted parasitics
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -151,9 +312,8 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# wires of nets whose pins changed or moved
-# The pin comparison alone found no net to clear after a round that had
-# sized 66 drivers, so every net of a new or resized cell is cleared too.
+# wires of nets whose pins changed or moved, and every net of a new or
+# resized cell
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -162,16 +322,25 @@ foreach inst $changed {
     }
   }
 }
+# The resizer removes the wires of every net that it edits itself, so
+# those are counted apart.
 set rerouted 0
+set cleared 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} continue
+  if {[$net isSpecial]} continue
+  if {$wire eq "NULL"} {
+    if {[dict exists $routed [$net getName]]} {
+      incr cleared
+    }
+    continue
+  }
   set name [$net getName]
   if {![dict exists $touched $name] && [dict exists $routed $name] && [dict get $routed $name] eq [eco_net_pins $net]} continue
   odb::dbWire_destroy $wire
   incr rerouted
 }
-puts "eco: [llength $changed] cells new or resized, wires of $rerouted of [dict size $routed] routed nets removed"
+puts "eco: [llength $changed] cells new or resized; of [dict size $routed] routed nets, $cleared lost their wires in the resizer and $rerouted more were cleared here"
 global_route -end_incremental
 
 # kept wires as the router reads them

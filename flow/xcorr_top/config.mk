@@ -62,7 +62,13 @@ export MAX_ROUTING_LAYER = met5
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/xcorr_top/scan.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
-export PLACE_DENSITY = 0.55
+# The tree's hold repair puts about 530 delay cells beside the tracker's
+# registers (gated branches arrive up to 0.3 ns after the free tree at ff).
+# At a target of 0.55 the tracker's 50 um windows went from 58% after
+# placement to 89% after the tree, and detailed routing stalled there (the
+# first route's last 15 iterations, and every repair round's route). A
+# target of 0.40 leaves that room beside the registers.
+export PLACE_DENSITY = 0.40
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

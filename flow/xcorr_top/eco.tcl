@@ -11,11 +11,15 @@ set eco_layers met1-met5
 # Drivers are sized up where a pin sees over 0.45 ns against the SDC's 0.5,
 # for the diodes that antenna repair may add after it.
 set eco_slew 0.45
+set eco_split_buffer sky130_fd_sc_hd__buf_8
 
-# With three corners loaded, the port budgets count from a register that
-# lies nearest the mean arrival at every corner, and sign-off, one corner at
-# a time, from the one nearest at that corner. Their arrivals differed by up
-# to 0.1 ns at ff on the routed top, so hold gets that much more margin.
+# Hold margin: the flow's own (HOLD_SLACK_MARGIN) of 0.06 ns. On the routed
+# top this round's worst hold endpoint read -0.011 ns at ff against
+# sign-off's -0.010 ns, and flat timing read the same path 0.021 ns worse
+# than the top alone, which 0.06 covers. A margin of 0.15 ns (671 endpoints
+# under it at ff) put 599 delay cells in, most of them among the tracker's
+# registers, and detailed routing then stalled at 189 violations inside one
+# 75 um square there (runs/xcorr_top_closure.rst, repair round).
 set eco_setup_margin 0.05
-set eco_hold_margin 0.15
+set eco_hold_margin 0.06
 source $::env(PROJECT_DIR)/flow/lib/eco_round.tcl
