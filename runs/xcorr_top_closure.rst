@@ -227,15 +227,40 @@ margin with two buffers and eight resized cells::
 
 Its detailed route started at 7,333 violations and still held 190 after an
 hour (16 iterations), against 4,488 falling to none in eight on the
-previous layout. The round reported no wire removed for the 670 cells it
-unlocked, which suggests that the router met kept wires on the resized
-cells' pins. A probe on the same database kept the wires of a cell's nets
-through ``replace_cell`` and showed the master's new name in the pin list
-that the round compares, so why the comparison found no change is not yet
-traced. The round now clears every net of a new or resized cell as well;
-that version has not been run. On the previous layout the same round
-(one pass, no second round) brought sign-off's slew misses from 178 to 57
-and passed the antenna check.
+previous layout. The causes, traced on the same database:
+
+- The hold repair put 599 ``dlygate4sd3_1`` cells in, though its table
+  reads two buffers: counted as instances absent before the repair, by
+  master (599 dlygate4sd3_1, 4 clkbuf_4, 3 buf_2, 1 buf_4). The 0.15 ns
+  margin held 671 endpoints under it at ff on the round's extraction,
+  against 36 under 0.06 ns (the flow's margin) and one under zero.
+- The round reported no wire removed because the resizer had already
+  removed the wires of every net it edited (780 of 28,904; 211 in the
+  round at 0.06 ns). The round now counts both.
+- The 190 violations at iteration 15 all lay inside one 75 um square
+  (x 950 to 1025, y 1000 to 1075 um) among the tracker's registers, where
+  standard cells cover 89% of each 50 um window. Those windows held at most
+  58% after placement and 88% after the tree: the tree's hold repair
+  (530 delay cells) places its cells beside the tracker's registers, whose
+  gated branches arrive up to 0.3 ns after the free tree at ff (the hold
+  path below). The first route's last 15 iterations were spent there too.
+
+The hold path that the round and sign-off both report::
+
+  u_tracker.mean_next4[22]$_DFF_P_/CLK          2.0416  (free tree, ff)
+  u_tracker.g_direction[3].mean_kept[22]/CLK    2.3081  (behind the stat gate)
+  data arrival 2.2863, required 2.2967           -0.0104 slack
+
+With the hold margin at 0.06 ns the round inserted 12 delay cells and
+sized 63 drivers (97 cells); its route still started at 5,003 violations
+and held 1,145 after five iterations in the same square, and was stopped.
+The placement density of the top is now 0.40 in place of 0.55, so that
+the tree's delay cells find room beside the registers, and the round keeps
+the 0.06 ns margin. Nets that stay slow behind the largest drive of their
+function (buf_16 and clkbuf_16 drivers on 1.1 to 1.3 mm routes round the
+SRAMs, 1.9 kohm and 218 fF on one) are split by a buf_8 half way along
+their route, on a route point outside the macros (11 of 14 on this
+layout; the others' routes are under 200 um or not traced).
 
 Not checked
 -----------

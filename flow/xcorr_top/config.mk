@@ -71,6 +71,12 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
 export PLACE_DENSITY = 0.40
 
 # clock tree
+# The tree builder, free to choose, built every level from clkbuf_16
+# (1,219 of them, 25 um2 each, about four registers a leaf behind the
+# clock gates) and put 30 points of cell density into the tracker's 50 um
+# windows (83% after the tree at a placement density of 0.40). clkbuf_8
+# has half the area and drives a leaf of a gated branch alike.
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/xcorr_top/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/xcorr_top/clock.tcl
