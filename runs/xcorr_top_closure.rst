@@ -262,6 +262,41 @@ SRAMs, 1.9 kohm and 218 fF on one) are split by a buf_8 half way along
 their route, on a route point outside the macros (11 of 14 on this
 layout; the others' routes are under 200 um or not traced).
 
+Cell density among the tracker's registers
+------------------------------------------
+
+Standard-cell area in the densest 50 um windows of the top (tap, fill and
+decap cells left out), from the databases of each stage:
+
+=========================================  ==========  ==========  ==========
+Run                                        3_place     4_cts       routed
+=========================================  ==========  ==========  ==========
+placement density 0.55, clkbuf_16 tree     58%         88%         89%
+(23514c1)
+placement density 0.40, clkbuf_16 tree     50%         83%         n/a
+(4dbab17)
+placement density 0.40, clkbuf_8 tree      n/a         74% (next   see below
+(56464b2)                                              69%)
+=========================================  ==========  ==========  ==========
+
+In one of the hottest windows of the 4dbab17 run (x 850 to 900, y 1150 to
+1200 um) the tree added 759 um2 of clock buffers, 160 of clock gates and 80 of delay cells to
+2,500 um2. Left free to choose, the tree builder made every level of
+clkbuf_16 (in that run 957 in the tree, 145 branch buffers, 89 delay
+buffers; 25 um2 each), about four registers a leaf behind the clock gates. The top's tree
+is now built from clkbuf_8 (``CTS_BUF_LIST``): 1,107 tree buffers and 94
+delay buffers of 12.8 um2 each. The hold repair after it inserted 784
+delay cells against 624 with the clkbuf_16 tree and 530 at a density of
+0.55.
+
+Both runs at a density of 0.40 stopped in the repair after global routing
+with GRT-0183 (heap underflow in 3D maze routing) on a gated clock net
+(``u_tracker.g_direction[6].stat_clk_1``, then
+``clknet_0_u_tracker.g_direction[4].stat_clk_3``), both with the tree's
+non-default rule. The rule is now taken off every net (386) before global
+routing, and the clock nets are routed at the layers' own width and
+spacing.
+
 Not checked
 -----------
 

@@ -8,7 +8,26 @@ foreach {corner lib} $eco_libs {
   read_liberty -corner $corner $lib
 }
 
+# The round runs outside the flow's make, so the platform's list of cells
+# not to use is read from its configuration. Without it repair_timing made
+# two clkbuf_8 into probec_p_8, whose met5 pins were cut off from the grid
+# and shorted to VDD.
+set platform_config [open $::env(FLOW_HOME)/platforms/sky130hd/config.mk]
+set eco_dont_use {}
+foreach line [split [string map [list "\\\n" " "] [read $platform_config]] "\n"] {
+  if {[regexp {^\s*export\s+DONT_USE_CELLS\s*\+?=(.*)$} $line - cells]} {
+    lappend eco_dont_use {*}$cells
+  }
+}
+close $platform_config
+if {![llength $eco_dont_use]} {
+  puts "eco: no DONT_USE_CELLS in the platform's configuration"
+  exit 1
+}
+
 read_db $::env(ECO_IN)
+set_dont_use $eco_dont_use
+puts "eco: [llength $eco_dont_use] cells not to use"
 set_routing_layers -signal $eco_layers -clock $eco_layers
 set ::clock_tree_built 1
 read_sdc $eco_sdc
@@ -106,7 +125,7 @@ set resized 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set slow_drivers [dict create]
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
     set driver ""
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -288,7 +307,7 @@ foreach net [$block getNets] {
   set x [expr {double([lindex $point 0]) / $dbu}]
   set y [expr {double([lindex $point 1]) / $dbu}]
   insert_buffer -net [get_nets [$net getName]] -buffer_cell $eco_split_buffer -location [list $x $y] \
-    -buffer_name eco_split -net_name eco_split
+    -buffer_name eco_split_buffer -net_name eco_split_net
   puts "eco: [$net getName] at [format %.3f $worst] ns, route [format %.0f [expr {double($route) / $dbu}]] um, split by a buffer at ([format %.1f $x], [format %.1f $y])"
   incr split
 }
@@ -357,6 +376,20 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 check_antennas
+
+set banned 0
+foreach inst [$block getInsts] {
+  foreach pattern $eco_dont_use {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      puts "eco: [$inst getName] is a [[$inst getMaster] getName], a cell not to use"
+      incr banned
+      break
+    }
+  }
+}
+if {$banned} {
+  exit 1
+}
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
