@@ -161,6 +161,38 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 923 "clock: $far_count buffers for sinks on branch nets or over 200 um from their driver"
+
+# strong trunk
+# The tree is built from clkbuf_8 (CTS_BUF_LIST), and a clkbuf_8 on a trunk
+# net of 1 to 2 mm (362 fF on one) gave its branch buffers 1.06 ns of slew
+# at ss. A clkbuf_8 whose net spans over 200 um becomes a clkbuf_16; the
+# leaves keep the smaller cell.
+set trunk_span [expr {200 * $dbu}]
+set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set trunk_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_8"} continue
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "" || $net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $trunk_span} {
+    $inst swapMaster $trunk_master
+    incr trunk_count
+  }
+}
+utl::info FLW 925 "clock: $trunk_count clkbuf_8 on nets wider than 200 um made clkbuf_16"
 detailed_placement
 
 # port budgets count from the mean arrival once the tree is built
