@@ -35,6 +35,10 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 `xcorr_top_closure`_   top        repair     pass               0          pass      0         n/a   driver sizing: 57 slew misses
 `xcorr_top_closure`_   top        routed     +0.564             0          -0.010    0         0     341,070 um2 of cells
 `xcorr_top_closure`_   top        repair     n/a                n/a        n/a       0         n/a   route not converged
+`xcorr_top_closure`_   top        repair     n/a                n/a        n/a       0         n/a   hold margin 0.06: stalled
+`xcorr_top_closure`_   top        global     n/a                n/a        n/a       n/a       n/a   density 0.40: GRT-0183
+`xcorr_top_closure`_   top        repair     fail               n/a        n/a       0         n/a   cc694c7: probec_p_8, names
+`xcorr_top_closure`_   top        routed     +0.236             0          +0.061    0         0     329,032 um2 of cells
 =====================  =========  =========  =================  =========  ========  ========  ====  ====================
 
 .. _lags_trial: lags_trial.rst

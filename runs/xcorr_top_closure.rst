@@ -297,10 +297,64 @@ non-default rule. The rule is now taken off every net (386) before global
 routing, and the clock nets are routed at the layers' own width and
 spacing.
 
+Rebuilt top at 2694928
+----------------------
+
+``make signoff THREADS=8`` in a clean checkout with an empty build, run
+three times in the same checkout: at 4dbab17 plus 56464b2 it stopped in
+global routing (GRT-0183); at cc694c7 it routed (8,236 violations at the
+first iteration against 21,300 on the 23514c1 layout, clean in about 25
+minutes) and its repair round made two clkbuf_8 into probec_p_8 and named
+split buffers after their nets, which broke grid, LVS, DRC and every
+netlist reader; at 2694928 (trunk clkbuf_16, the round's fixes) it rebuilt
+from the clock tree in 50 minutes. That run's repair round sized 15
+drivers, split 6 routes, inserted 17 delay cells (39 cells, 57 nets
+cleared), and its detailed route converged in six iterations, with one and
+then no antenna diode after it. Figures of the 2694928 run:
+
+==========================================  ====================  ====================
+Figure                                      23514c1 layout        2694928 layout
+                                            (no repair round)     (with the round)
+==========================================  ====================  ====================
+setup at ss                                 +0.564 ns             +0.236 ns
+hold at tt / ff                             +0.036 / -0.010 ns    +0.101 / +0.061 ns
+pins over 0.5 ns slew at ss / tt            64 / 2                19 / 4
+register clock slew at tt                   88 ps                 119 ps
+port skew, clk_core, ss                     within 0.5 ns         0.978 ns (1 register)
+IR drop, VDD                                0.102%                0.103%
+DRC, LVS, antennas                          clean                 clean
+flat hold at ff (top / partitions)          -0.031 / +0.066 ns    +0.021 / +0.066 ns
+worst bank round-trip stage at ss           +3.01 ns (estimate)   +2.906 ns (estimate)
+top's own clock arrival at ss, spread       1.43 ns               1.99 ns
+==========================================  ====================  ====================
+
+Sign-off of the top (``signoff run signoff/xcorr_top.toml``)::
+
+  FAIL  slack        pending/*: nothing fails under the pending row xcorr_top:slack: remove the row
+  FAIL  clocks       port_skew/func/ss_100C_1v60/clk_core: 0.97757 ns (at most 0.5),
+                     u_regs.access_addr[13]$_DFF_P_/CLK at 5.053, mean 6.03; 1 of 85 port registers over
+  OPEN  electrical   slew/func/ss_100C_1v60: 19 pins over; worst u_bank5.port0_data[26]$_DFF_P_/D 0.9146 ns
+  SIGNOFF FAIL xcorr_top (not signed off): 27 passed; failed: slack, clocks; open: electrical
+
+The slack row was taken off the pending list and the port skew entered
+in it; the top's sign-off was run again on the same layout with that list.
+Every own step of ``make signoff`` passed on this layout: scan shift at
+both levels, flat timing in both modes at ss and ff, its bad inputs,
+layout and clock figures, X-check, register depth (4 for every bank),
+bank registers (9 own in every bank) and scan hops.
+
+The remaining slew pins are nets whose antenna diodes came after the
+round's sizing (worst 0.915 ns), one driver of no larger size on a 121 um
+route (0.896 ns), and the branch buffers of one trunk net whose driver is
+already a clkbuf_16 (0.58 to 0.67 ns). The port-skew register is the last
+register of scan chain 4, which drives ``scan_out[4]``; it is clocked
+behind the access gate about 1 ns before the top's mean arrival.
+
 Not checked
 -----------
 
-The repair round's layout is not signed off, and ``make signoff`` has not
-been run from a clean checkout. The integrator views were built only on
-the first routed top. Timing through the SRAMs rests on their typical-only
-view.
+``make signoff`` has not run in one go from a clean checkout at the last
+commit: the record above restarted it twice in the same checkout. The
+integrator views were rebuilt by ``make handoff`` on the 2694928 layout;
+the integration notes still give the figures of the earlier layouts where
+they name them. Timing through the SRAMs rests on their typical-only view.

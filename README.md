@@ -14,17 +14,22 @@ macros.
 
 The design is not signed off. The partition passes sign-off in both modes
 (SIGNOFF PASS, 28 checks, with the frozen outline's area goal). The top
-was rebuilt from synthesis with packed register arrays, registers kept per
-bank and partition, its own clock root buffers, split clock gates and
-branch nets, SRAM clock leaves, scan chains that follow the L and a tighter
-slew target (runs/xcorr_top_closure.rst). Its routed layout, before the
-repair round, passes 26 sign-off groups, among them rtl, clocks, antennas,
-DRC, IR drop, crossings, equivalence and the bench on the netlist. It
-misses hold by 0.010 ns at ff on one functional endpoint and the slew
-limit on 64 pins at ss, both in `signoff/pending`. The repair round that
-`make final-top` runs after routing sizes those drivers up and mends the
-hold on its own extraction, but its detailed route had not converged when
-this page was written, so its layout is not signed off.
+was rebuilt at commit 2694928 with a placement density of 0.40, a clock
+tree of clkbuf_8 leaves with clkbuf_16 on nets wider than 200 um, clock
+nets routed without the tree's non-default rule, and a repair round after
+routing that sizes drivers, splits long routes and repairs hold, with
+incremental global and detailed routing (runs/xcorr_top_closure.rst). On
+that layout setup and hold pass at every corner and in both modes, and so
+do flat timing, scan shift, X-check, register depth, bank registers, LVS,
+DRC, antennas, IR drop, rtl, equiv and the bench on the netlist. Two
+groups stay open, both in `signoff/pending`: the slew limit on 19 pins at
+ss and 4 at tt, and the port skew of one scan-out register (0.978 ns at
+ss against 0.5 ns). `make signoff` was started from an empty build in a
+clean checkout; it stopped twice (global routing's GRT-0183, then the
+repair round's cells and names), and each time the fix was pulled and
+`make signoff` run again in the same checkout, which rebuilt from the
+stage whose inputs had changed. Its last run took 50 minutes from the
+clock tree on; every own script passed and the top's sign-off did not.
 
 ## RTL freeze and outline
 
@@ -50,13 +55,13 @@ of its synthesized cell area.
 | Partition, setup at ss and hold at ff, extracted | no violation | +1.99 ns and +0.051 ns, both modes | partition sign-off (runs/xcorr_corr_route.rst) |
 | Partition DRC, LVS, antennas, IR drop | clean, 1.0% | clean, 0.016% | partition sign-off |
 | Partition outline | 567.64 x 707.20 um | 401,435 um2 (goal 401,436) | partition sign-off |
-| Top, setup at ss and hold, extracted | no violation | setup +0.564 ns; hold +0.036 ns at tt, -0.010 ns at ff on 1 endpoint (open) | top sign-off before the repair round (runs/xcorr_top_closure.rst, 23514c1) |
-| Top DRC, antennas, IR drop | clean, 2.0% | clean, 0.102% with each partition's 21.76 mW | same run |
-| Top LVS | clean | not judged on this layout (the configuration's copy stopped at the partition's item) | same run |
-| Top RTL comparison | pass | pass | same run |
-| Top slew, capacitance, clock slew | within limits | 64 pins over 0.5 ns at ss and 2 at tt (open); capacitance within limits; clock slew 88 ps at tt against 150 | same run |
-| Bank round trips, flat timing at ss | close | every stage of all seven banks positive, worst +3.01 ns (bank 1, SRAM to capture register, estimate) | `make flat-timing` on the same layout |
-| Flat hold at ff | no violation | -0.031 ns on the functional path that the top's sign-off reports (open) | `make flat-timing` on the same layout |
+| Top, setup at ss and hold, extracted | no violation | setup +0.236 ns at ss; hold +0.101 ns at tt, +0.061 ns at ff, both modes | top sign-off at 2694928 (runs/xcorr_top_closure.rst) |
+| Top DRC, LVS, antennas, IR drop | clean, 2.0% | clean, clean, clean, 0.103% with each partition's 21.76 mW | same run |
+| Top RTL comparison, equivalence, gate simulation | pass | pass | same run |
+| Top slew, capacitance, clock slew | within limits | 19 pins over 0.5 ns at ss and 4 at tt (open); capacitance within limits; clock slew 119 ps against 150 | same run |
+| Top port skew | at most 0.5 ns | 0.978 ns at ss on 1 of 85 port registers, the last of scan chain 4 (open) | same run |
+| Bank round trips, flat timing at ss | close | every stage of all seven banks positive, worst +2.906 ns (bank 6, SRAM to capture register, estimate) | `make flat-timing` on the same layout |
+| Flat hold at ff | no violation | +0.021 ns func (top), +0.066 ns in the partitions | `make flat-timing` on the same layout |
 | Scan shift, every chain | pass | 6 chains at the top (chain 4 with 3,979 registers) and 1 in the partition pass | `make scan-shift-top` on the same layout |
 | Outline | L, fixed at RTL freeze | 4.51 mm2 | this page |
 
@@ -106,8 +111,12 @@ smaller case, and that input is not kept in CI.
 | partition LEF, Liberty and port budgets | `partition/` | |
 | pin order | `pin_order.csv`, committed as `doc/pin_order.csv` | |
 
-The views were built on the first routed top only; the integration notes
-are in `doc/integration.rst`. Release 1.0 waits for a signed-off top.
+`make handoff` built every view, with every check passing, on the 2694928
+layout in the clean checkout of the sign-off run; `doc/pin_order.csv` came
+out unchanged. The integration notes are in `doc/integration.rst`; their
+figures name the earlier layouts they come from. Release 1.0 is not made:
+the top is not signed off (slew on 19 pins at ss, port skew of one
+scan-out register), and `signoff run --release` admits nothing open.
 
 ## Building and testing
 
