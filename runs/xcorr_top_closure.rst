@@ -336,6 +336,10 @@ Sign-off of the top (``signoff run signoff/xcorr_top.toml``)::
   OPEN  electrical   slew/func/ss_100C_1v60: 19 pins over; worst u_bank5.port0_data[26]$_DFF_P_/D 0.9146 ns
   SIGNOFF FAIL xcorr_top (not signed off): 27 passed; failed: slack, clocks; open: electrical
 
+With the pending list updated, the second run on the same layout read::
+
+  SIGNOFF OPEN xcorr_top (not signed off): 28 passed; open: clocks, electrical
+
 The slack row was taken off the pending list and the port skew entered
 in it; the top's sign-off was run again on the same layout with that list.
 Every own step of ``make signoff`` passed on this layout: scan shift at

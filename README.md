@@ -21,8 +21,9 @@ routing that sizes drivers, splits long routes and repairs hold, with
 incremental global and detailed routing (runs/xcorr_top_closure.rst). On
 that layout setup and hold pass at every corner and in both modes, and so
 do flat timing, scan shift, X-check, register depth, bank registers, LVS,
-DRC, antennas, IR drop, rtl, equiv and the bench on the netlist. Two
-groups stay open, both in `signoff/pending`: the slew limit on 19 pins at
+DRC, antennas, IR drop, rtl, equiv and the bench on the netlist. The top's sign-off
+reads SIGNOFF OPEN (28 passed). Two groups stay open, both in
+`signoff/pending`: the slew limit on 19 pins at
 ss and 4 at tt, and the port skew of one scan-out register (0.978 ns at
 ss against 0.5 ns). `make signoff` was started from an empty build in a
 clean checkout; it stopped twice (global routing's GRT-0183, then the
