@@ -100,6 +100,99 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# Registers at ports: a register whose D pin an input port reaches, or
+# whose output reaches an output port, through buffers and inverters only.
+# One clocked behind a clock gate whose branch the tree left short arrives
+# early: on the routed top the end of scan chain 4 (driving scan_out[4])
+# came 0.98 ns before the mean of the registers at ports at ss, against
+# sign-off's 0.5. Such a register gets delay cells on its own clock pin,
+# one at a time, until it lies within eco_port_skew of the mean at the slow
+# corner; the timing repair below then sees the new clock.
+proc eco_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master findMTerm CLK] ne "NULL" && ([$master findMTerm Q] ne "NULL" || [$master findMTerm Q_N] ne "NULL")}
+}
+proc eco_port_registers {block} {
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set seen [dict create]
+    set todo [list $net]
+    while {[llength $todo]} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        if {[eco_register $inst]} {
+          if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
+            dict set registers [$inst getName] $inst
+          }
+          continue
+        }
+        if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv)} [[$inst getMaster] getName]]} continue
+        foreach next [$inst getITerms] {
+          if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"
+              && [[$next getNet] getSigType] eq "SIGNAL"} {
+            lappend todo [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+proc eco_clock_arrival {inst} {
+  set pin [get_pins -quiet "[string map {[ \[ ] \]} [$inst getName]]/CLK"]
+  if {$pin eq ""} {
+    return {}
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    return {}
+  }
+  list [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise] $pin
+}
+set port_registers [eco_port_registers $block]
+set arrivals [dict create]
+dict for {name inst} $port_registers {
+  set arrival [eco_clock_arrival $inst]
+  if {[llength $arrival]} {
+    dict lappend arrivals [lindex $arrival 0] [list [lindex $arrival 1] $inst]
+  }
+}
+set delayed 0
+dict for {clock list} $arrivals {
+  set sum 0.0
+  foreach item $list {
+    set sum [expr {$sum + [lindex $item 0]}]
+  }
+  set mean [expr {$sum / [llength $list]}]
+  puts "eco: $clock, [llength $list] registers at ports, mean arrival [format %.3f $mean] ns at the slow corner"
+  foreach item $list {
+    lassign $item arrival inst
+    set cells 0
+    while {$arrival < $mean - $eco_port_skew && $cells < 3} {
+      insert_buffer -load_pins [lindex [eco_clock_arrival $inst] 2] -buffer_cell $eco_clock_delay_cell \
+        -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+      incr cells
+      set arrival [lindex [eco_clock_arrival $inst] 1]
+    }
+    if {$cells} {
+      puts "eco: [$inst getName] at [format %.3f [lindex $item 0]] ns, $cells $eco_clock_delay_cell on its clock pin, now [format %.3f $arrival] ns"
+      incr delayed
+    } elseif {abs($arrival - $mean) > $eco_port_skew} {
+      puts "eco: [$inst getName] at [format %.3f $arrival] ns, [format %+.3f [expr {$arrival - $mean}]] ns from the mean, left"
+    }
+  }
+}
+puts "eco: $delayed registers at ports given clock delay"
+
 # slew by sizing
 # repair_design on the routed top put a clkbuf_1 at the far end of a 770 um
 # wire, whose new route then took 40 diodes (3.9 ns at ss). Here a driver
@@ -147,18 +240,28 @@ for {set pass 0} {$pass < 3} {incr pass} {
     replace_cell [get_cells [$driver getName]] $stronger
     incr changed_now
   }
+  if {$pass == 0 && ![dict size $slow_drivers] && !$delayed && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+    # Nothing over a limit and no timing violation: the database goes on
+    # as it came.
+    puts "eco: nothing to repair (worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns)"
+    file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+    exit 0
+  }
   puts "eco: pass $pass, [dict size $slow_drivers] drivers over $eco_slew ns, $changed_now sized up"
   incr resized $changed_now
   if {$changed_now == 0} break
 }
 
-# A net that stays slow behind the largest drive of its function runs a long
-# detour (round an SRAM, 1 to 2 kohm of wire on the routed top). It gets a
-# buffer half way along its route from the driver to the load nearest the
-# middle of its loads, on a route point outside every macro, so that each
-# half carries about half the wire. A route under 200 um is left, since a
-# buffer would not split much wire there.
-proc eco_route_middle {net driver_xy loads_xy macros} {
+# A net that stays slow after sizing runs a long resistive route: on the
+# routed top, 1.6 mm of met1 and met2 for a driver 0.3 mm from its load,
+# where a buf_12 still gave 0.91 ns at ss. Sizing does not shorten wire, so
+# such a net gets buffers along its route from the driver to the load
+# nearest the middle of its loads, one for every eco_split_length of route,
+# each on a route point outside every macro, so that each piece carries an
+# equal share of the wire. A route of 20 to 200 um whose driver has no
+# larger size gets one buffer beside the driver, which then sees only that
+# buffer; under 20 um there is no wire to take away.
+proc eco_route_points {net driver_xy loads_xy macros pieces} {
   set decoder [odb::dbWireDecoder]
   set cx 0.0
   set cy 0.0
@@ -244,8 +347,8 @@ proc eco_route_middle {net driver_xy loads_xy macros} {
     return {{} 0}
   }
   set total [dict get $dist $target]
-  # the route point nearest half way, outside the macros
-  set best {}
+  # the route points outside the macros from the target back to the driver
+  set candidates {}
   set point $target
   while {1} {
     lassign $point x y
@@ -257,15 +360,30 @@ proc eco_route_middle {net driver_xy loads_xy macros} {
         break
       }
     }
-    set off [expr {abs([dict get $dist $point] - $total / 2.0)}]
-    if {!$inside && ($best eq "" || $off < $best_off)} {
-      set best $point
-      set best_off $off
+    if {!$inside} {
+      lappend candidates [list $point [dict get $dist $point]]
     }
     if {![dict exists $from $point]} break
     set point [dict get $from $point]
   }
-  return [list $best $total]
+  # for each cut at i/pieces of the route, the nearest free point; the
+  # farthest cut comes first
+  set cuts {}
+  for {set i [expr {$pieces - 1}]} {$i >= 1} {incr i -1} {
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate point d
+      set off [expr {abs($d - $total * double($i) / $pieces)}]
+      if {($best eq "" || $off < $best_off) && [lsearch -exact $cuts $point] < 0} {
+        set best $point
+        set best_off $off
+      }
+    }
+    if {[llength $best]} {
+      lappend cuts $best
+    }
+  }
+  return [list $cuts $total]
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -278,9 +396,70 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+# A clock net a little over its limit gets a second driver of the same
+# cell beside the first, which takes the half of the loads that lies
+# farther from it (split at the median along the wider side of the loads'
+# box): each driver then carries about half the wire, and no load gains a
+# stage, so the tree's balance holds. A clock net far over its limit gets
+# one clkbuf_16 half way along its route, where the slow edge that it
+# removes costs about as much as the stage that it adds.
+proc eco_clone_clock_driver {net driver driver_xy} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend loads [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set values [expr {$axis == 1 ? $xs : $ys}]
+  set median [lindex $values [expr {[llength $values] / 2}]]
+  set low {}
+  set high {}
+  foreach load $loads {
+    if {[lindex $load $axis] < $median} {
+      lappend low $load
+    } else {
+      lappend high $load
+    }
+  }
+  if {![llength $low] || ![llength $high]} {
+    puts "eco: [$net getName] loads cannot be halved, left"
+    return
+  }
+  set origin [lindex $driver_xy [expr {$axis - 1}]]
+  set far [expr {abs($median - $origin) > abs([lindex $values 0] - $origin) ? $high : $low}]
+  set master [$driver getMaster]
+  set clone [odb::dbInst_create $block $master eco_clock_clone_[$driver getId]]
+  set clone_net [odb::dbNet_create $block eco_clock_clone_net_[$driver getId]]
+  $clone_net setSigType CLOCK
+  lassign [$driver getLocation] x y
+  $clone setLocation $x $y
+  $clone setOrient [$driver getOrient]
+  $clone setPlacementStatus PLACED
+  foreach mterm [$master getMTerms] {
+    set type [$mterm getSigType]
+    if {$type in {POWER GROUND}} continue
+    set iterm [$clone findITerm [$mterm getName]]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      $iterm connect $clone_net
+    } else {
+      $iterm connect [[$driver findITerm [$mterm getName]] getNet]
+    }
+  }
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  puts "eco: [$net getName] [llength $far] of [llength $loads] loads moved to a second [$master getName] beside its driver"
+}
+
 set split 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
   set driver ""
   set driver_xy {}
   set loads_xy {}
@@ -298,17 +477,51 @@ foreach net [$block getNets] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   if {$driver eq "" || $worst <= $eco_slew || [[$driver getMaster] isBlock] || [llength [$net getBTerms]]
-      || ![llength $loads_xy] || [eco_stronger [[$driver getMaster] getName]] ne ""} continue
-  lassign [eco_route_middle $net $driver_xy $loads_xy $macros] point route
-  if {![llength $point] || $route < 200 * $dbu} {
-    puts "eco: [$net getName] stays at [format %.3f $worst] ns, route [format %.0f [expr {double($route) / $dbu}]] um"
+      || ![llength $loads_xy]} continue
+  set buffer [expr {[$net getSigType] eq "CLOCK" ? $eco_split_clock_buffer : $eco_split_buffer}]
+  set name [$net getName]
+  if {[$net getSigType] eq "CLOCK"} {
+    if {$worst <= $eco_clock_slew} continue
+    if {$worst <= $eco_clock_clone_slew} {
+      eco_clone_clock_driver $net $driver $driver_xy
+      incr split
+      continue
+    }
+  }
+  lassign [eco_route_points $net $driver_xy $loads_xy $macros 1] - route
+  set route_um [expr {double($route) / $dbu}]
+  if {$route_um < 200} {
+    if {[eco_stronger [[$driver getMaster] getName]] ne "" || $route_um < 20} {
+      puts "eco: $name stays at [format %.3f $worst] ns, route [format %.0f $route_um] um"
+      continue
+    }
+    set x [expr {double([lindex $driver_xy 0]) / $dbu}]
+    set y [expr {double([lindex $driver_xy 1]) / $dbu}]
+    insert_buffer -net [get_nets $name] -buffer_cell $buffer -location [list $x $y] \
+      -buffer_name eco_split_buffer -net_name eco_split_net
+    puts "eco: $name at [format %.3f $worst] ns, route [format %.0f $route_um] um, a buffer beside its driver at ([format %.1f $x], [format %.1f $y])"
+    incr split
     continue
   }
-  set x [expr {double([lindex $point 0]) / $dbu}]
-  set y [expr {double([lindex $point 1]) / $dbu}]
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell $eco_split_buffer -location [list $x $y] \
-    -buffer_name eco_split_buffer -net_name eco_split_net
-  puts "eco: [$net getName] at [format %.3f $worst] ns, route [format %.0f [expr {double($route) / $dbu}]] um, split by a buffer at ([format %.1f $x], [format %.1f $y])"
+  # A clock net gets one buffer, so that every load behind it gains the
+  # same stage.
+  set pieces [expr {[$net getSigType] eq "CLOCK" ? 2 : max(2, int(ceil($route_um / $eco_split_length)))}]
+  lassign [eco_route_points $net $driver_xy $loads_xy $macros $pieces] cuts route
+  if {![llength $cuts]} {
+    puts "eco: $name stays at [format %.3f $worst] ns, route [format %.0f $route_um] um, no free route point"
+    continue
+  }
+  set places {}
+  foreach point $cuts {
+    set x [expr {double([lindex $point 0]) / $dbu}]
+    set y [expr {double([lindex $point 1]) / $dbu}]
+    # The farthest cut first: each buffer takes the loads of the net that
+    # the driver still drives.
+    insert_buffer -net [get_nets $name] -buffer_cell $buffer -location [list $x $y] \
+      -buffer_name eco_split_buffer -net_name eco_split_net
+    lappend places "([format %.1f $x], [format %.1f $y])"
+  }
+  puts "eco: $name at [format %.3f $worst] ns, route [format %.0f $route_um] um, [llength $cuts] buffers at [join $places {, }]"
   incr split
 }
 puts "eco: $split slow nets split"

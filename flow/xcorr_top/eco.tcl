@@ -9,9 +9,26 @@ foreach corner {slow typical fast} {
 set eco_layers met1-met5
 
 # Drivers are sized up where a pin sees over 0.45 ns against the SDC's 0.5,
-# for the diodes that antenna repair may add after it.
+# since the nets whose wires this round clears are routed again after it
+# and may take another route. Nets still slow are split: a buf_8 drives up
+# to 600 um of route, about 0.3 ns at ss where the route lies on met1 and
+# met2 (0.125 ohm per square at 0.14 um, 0.2 fF per um).
 set eco_slew 0.45
 set eco_split_buffer sky130_fd_sc_hd__buf_8
+set eco_split_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set eco_split_length 600
+# Clock nets are judged against the limit itself: a second driver for those
+# up to 0.55 ns, one clkbuf_16 on the route above that.
+set eco_clock_slew 0.5
+set eco_clock_clone_slew 0.55
+
+# Registers at ports are held within 0.3 ns of their mean clock arrival at
+# ss, against sign-off's 0.5, by clkdlybuf4s50_2 cells on their clock pins:
+# one adds 0.90 ns at ss, 0.50 at tt and about a third of a nanosecond at ff
+# with an output slew of 0.06 ns (probe on the routed top), so that a
+# register 0.9 ns early lands within 0.1 ns of the mean at every corner.
+set eco_port_skew 0.3
+set eco_clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 
 # Hold margin: the flow's own (HOLD_SLACK_MARGIN) of 0.06 ns. On the routed
 # top this round's worst hold endpoint read -0.011 ns at ff against
