@@ -217,6 +217,7 @@ proc eco_stronger {master} {
 set resized 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set slow_drivers [dict create]
+  set over_limit 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
     set driver ""
@@ -231,6 +232,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     if {$driver ne "" && $worst > $eco_slew && ![[$driver getMaster] isBlock]} {
       dict set slow_drivers $driver 1
+      if {$worst > $eco_slew_limit} {
+        incr over_limit
+      }
     }
   }
   set changed_now 0
@@ -240,9 +244,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
     replace_cell [get_cells [$driver getName]] $stronger
     incr changed_now
   }
-  if {$pass == 0 && ![dict size $slow_drivers] && !$delayed && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
-    # Nothing over a limit and no timing violation: the database goes on
-    # as it came.
+  if {$pass == 0 && !$over_limit && !$delayed && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+    # Nothing over the limit and no timing violation: the database goes on
+    # as it came. Nets between the margin and the limit are then left.
     puts "eco: nothing to repair (worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns)"
     file copy -force $::env(ECO_IN) $::env(ECO_OUT)
     exit 0

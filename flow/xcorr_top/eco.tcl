@@ -14,6 +14,7 @@ set eco_layers met1-met5
 # to 600 um of route, about 0.3 ns at ss where the route lies on met1 and
 # met2 (0.125 ohm per square at 0.14 um, 0.2 fF per um).
 set eco_slew 0.45
+set eco_slew_limit 0.5
 set eco_split_buffer sky130_fd_sc_hd__buf_8
 set eco_split_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set eco_split_length 600
