@@ -354,6 +354,86 @@ already a clkbuf_16 (0.58 to 0.67 ns). The port-skew register is the last
 register of scan chain 4, which drives ``scan_out[4]``; it is clocked
 behind the access gate about 1 ns before the top's mean arrival.
 
+Repair rounds until clean
+-------------------------
+
+The two groups left on the 2694928 layout were traced on its database
+with the parasitics that the repair round had extracted (6_1_fill, before
+the round) and with sign-off's (after it):
+
+* The worst slew pin, ``u_bank5.port0_data[26]`` (0.915 ns at ss), sits on
+  a net whose route is 1,588 um long (767 um on met1, 746 um on met2) for a
+  driver 270 um from its load: the route runs round a bank's SRAM. The round
+  had sized its driver from 1.57 ns up to a buf_12 and could go no further
+  by sizing, since wire resistance, not drive, sets that edge. Its antenna
+  diode adds 1 fF to the net's 283 fF: the diodes were not the cause, as
+  the earlier pending row said. Four more nets of 1.2 to 1.7 mm behaved
+  alike; the round's split of one of them left a second half of 990 um on
+  met1 and met2 at 0.63 ns.
+* ``_19110_`` is an a2111oi_4, the largest of its function, driving 121 um
+  to one buffer (0.896 ns); the round skipped routes under 200 um.
+* The clock trunk ``clknet_2_1_0_clk_core_root`` (a clkbuf_16, four branch
+  buffers spread over 1.0 x 1.1 mm, 1,855 um of route, 0.38 pF) reads 0.58 ns
+  at its own output and up to 0.67 ns at its far load; two branch nets of
+  the register tree read 0.50 to 0.51 ns.
+* The port-skew register ``u_regs.access_addr[13]`` ends scan chain 4 and
+  is clocked behind the access gate, whose branch the tree left about 1 ns
+  short of the mean of the registers at ports. A clkdlybuf4s50_2 on its
+  clock pin adds 0.90 ns at ss, 0.50 ns at tt and about 0.33 ns at ff, with
+  an output slew of 0.06 ns (probe on that database).
+
+The round (``flow/lib/eco_round.tcl``) now, after sizing: splits every
+net still over 0.45 ns whose route is 200 um or more, whatever its
+driver's size, with one buf_8 for every 600 um of route at equal shares
+along the route; puts a buffer beside a driver of no larger size on a route
+of 20 to 200 um; gives a clock net over the 0.5 ns limit a second driver of
+the same cell beside the first that takes the farther half of the loads
+(up to 0.55 ns, so that no load gains a stage), or one clkbuf_16 half way
+along its route above that; and, before all this, gives each register at a
+port (one that an input port reaches at its D pin, or whose output reaches
+an output port, through buffers and inverters only) that arrives more than
+0.3 ns before the mean of its clock's registers at ports at ss
+clkdlybuf4s50_2 cells on its own clock pin. ``make final-top`` runs rounds
+until one finds no pin over the limit, no timing violation and no such
+register (at most four), each from parasitics extracted from its input:
+a round's own edits are timed without extracted parasitics, and the first
+trial read a false setup miss of -0.23 ns on ``u_corr0/scan_in`` there
+(the split clock trunk lost its parasitics).
+
+The rounds were tried on the 2694928 database before its round
+(6_1_fill), each judged by a fresh extraction at the three corners in a
+session of its own. ``make signoff`` at d9c6e1d then built the same
+6_1_fill (its detailed routes gave the same violation counts, step by
+step, as the 2694928 run's) and ran the committed rounds on it
+(``build/flow/xcorr_top/logs/6_<n>_eco.log``):
+
+======  =========================================================  ======================================
+Round   Edits                                                      Reading that the next round began with
+======  =========================================================  ======================================
+1       1 clock delay cell; 15 sizings; 8 data nets split (one     slew 0.50 to 0.51 ns on the trunk's
+        by a buffer beside its driver); 2 clock drivers doubled;   four branch buffers and two split
+        the trunk split; 6 sizings by setup repair; 34 hold        buffers
+        cells; 11 diodes
+2       3 sizings; 5 data nets split (3 beside their drivers);     4 drivers over 0.45 ns, 1 over the
+        the trunk's far half given a second driver; 17 sizings     limit (0.503 ns)
+        by setup repair; 28 hold cells
+3       2 sizings; 2 data nets split (1 beside its driver);        nothing over the limit, setup
+        2 hold cells                                               +0.147 ns, hold +0.060 ns
+4       nothing to repair                                          n/a
+======  =========================================================  ======================================
+
+In the trial the first round's setup repair read a miss of -0.23 ns on
+``u_corr0/scan_in`` and resized six cells for it; the trial's extraction
+after the round read that path at +0.39 ns at ss. The trial's second round
+ran before two refinements of the committed round (no buffer on a route
+under 20 um, and the stop judged on the limit rather than on the 0.45 ns
+margin) and put one more buffer beside an a2111oi_4 whose own edge is
+0.45 ns on a 3 um route.
+
+``u_regs.access_addr[13]`` arrived at 6.35 ns at ss after the rounds,
+against 6.23 ns for the mean of the 75 registers at ports that the round
+finds (sign-off counts 85).
+
 Not checked
 -----------
 
