@@ -23,7 +23,7 @@ R2  high      A reset of either domain alone during a       Core abandons an acc
               complete the next transfer                    the synchronized acknowledge has been low
                                                             for two cycles. Read-data register kept
                                                             through ``rst_core_n``
-R3  high      South-leg banks flush against the notch       Rows on both long edges of every leg bank.    floorplan check in CI,          open
+R3  high      South-leg banks flush against the notch       Rows on both long edges of every leg bank.    floorplan check in CI,          passes
               leave ``dout`` pins 151 to 249 um from their  Trigger pins only where no bank covers the    electrical check of the routed
               capture registers                             notch edge                                    top
 R4  medium    SRAM port-1 pins lie on three sides and the   Banks oriented by their ``dout1`` edge,       placed and routed timing at     passes
@@ -60,3 +60,10 @@ S5  medium    Warm-up can run out during a freeze, so the   Warm-up counts only 
               first window after release fires from         slots, and a restart waits for the first
               restart values                                such pass
 ==  ========  ============================================  ============================================  ==============================  ======
+
+R3 was closed by the top's sign-off in the ``make signoff`` run at commit
+d9c6e1d (top closure record, Repair rounds until clean): no pin over the
+0.5 ns slew limit in either mode at ss, tt or ff (the worst pin, an SRAM
+address pin held to that limit, reads 0.344 ns at ss), and every bank's
+stage from SRAM port 1 to its capture register positive in flat timing at
+ss (worst +2.908 ns, bank 6, an estimate on the SRAMs' typical view).

@@ -12,12 +12,15 @@ are given in the Snina-XCORR specification and the Snina-XCORR interface.
 These notes give what the station chip's top level must provide and what it
 may assume.
 
-The block is not signed off, and the top is being closed again. Unless a
-row names another run, layout and timing figures below are those of the
-first recorded sign-off of the top, at commit 16f6591, which the top's
-routing record (Top routing) describes. The top's closure record (Top
-closure) gives the later layout at commit 23514c1, whose chain 4 holds
-3,979 registers and whose clock port drives a root buffer beside its pin.
+Unless a row names another run, layout and timing figures below are
+those of the ``make signoff`` run at commit d9c6e1d, in a clean checkout
+with an empty build, and of ``make handoff`` on the databases of that run;
+the top's closure record (Top closure, Repair rounds until clean) describes
+it. In that run both levels passed every check of the sign-off command
+except two rows of the pending list that no longer failed. With the list
+emptied, ``make signoff`` at commit 31f677a, again from an empty build in a
+clean checkout, gave SIGNOFF PASS at both levels with the same layout and
+figures, and that layout is release 1.0.
 
 Outline and notch
 -----------------
@@ -36,7 +39,9 @@ routing obstructions on every layer over the notch. No row, tap cell,
 strap, wire or filler of the block is made there. In the GDS the boundary
 layer (235/4) holds the L, and the only shapes that reach into the notch
 are the outer 0.5 um of the 42 ``trg_`` pin shapes on the met3 pin layer
-(70/16). This was checked with KLayout on the GDS of the 16f6591 sign-off.
+(70/16). This was checked with KLayout on the GDS of the 16f6591 sign-off
+and not repeated on later layouts; the obstruction check of the abstract
+below ran on the d9c6e1d database.
 
 A LEF macro has a rectangular size, so the top's abstract has
 ``SIZE 2452 BY 2452`` with its origin at the south-west corner, and only
@@ -147,7 +152,7 @@ because their drops add.
 ==============  =======  ==================  ==================  =========================
 Level           Limit    VDD                 VSS                 Run
 ==============  =======  ==================  ==================  =========================
-``xcorr_top``   2.0%     0.058% (1.04 mV)    0.042% (0.755 mV)   top sign-off, 16f6591
+``xcorr_top``   2.0%     0.103% (1.85 mV)    0.042% (0.756 mV)   top sign-off, d9c6e1d
 ``xcorr_corr``  1.0%     0.016% (0.282 mV)   0.015% (0.262 mV)   partition sign-off
                                                                  (Partition routing)
 ==============  =======  ==================  ==================  =========================
@@ -155,7 +160,7 @@ Level           Limit    VDD                 VSS                 Run
 The top's analysis loads each of the four partition instances with the
 21.76 mW of the partition's sign-off run on the sustained workload
 (bench ``test=workload``, tt_025C_1v80) and each SRAM with 6 mW. The whole
-block draws 188.6 mW in the same run. Both analyses assume ideal supplies
+block draws 195.4 mW in the same run. Both analyses assume ideal supplies
 at the level's pin shapes, so the drop of the station chip's grid up to the
 met5 straps comes on top of them.
 
@@ -257,7 +262,7 @@ Chain  Ports                    Clock       Registers  Contents
 =====  =======================  ==========  =========  =========================================
 
 The lengths are those that ``make scan-shift-top`` shifted through on the
-23514c1 layout (chain 4 held 3,840 on the 16f6591 layout, before the
+d9c6e1d layout (chain 4 held 3,840 on the 16f6591 layout, before the
 distribution registers were kept per partition). Chains 4 and 5 are stitched after global placement and
 follow it, so their order is found only in the final netlist (the RTL ties
 ``scan_out[5:4]`` to 0), and it changes with each rebuild. No chain ends
@@ -295,15 +300,17 @@ the front end, the ring buffer and the station controller see the block's
 registers at their own clock edges. The hand-off SDC gives the same budgets
 against the clock pins, one file for each mode and corner, with that
 corner's mean arrival added to each input delay and taken from each
-output delay. At ss the sample inputs then get 11.195 ns and the record
-outputs 0.105 ns, which is what the front end and the ring buffer would
-have with a clock that reaches them and the block's pin at the same time.
+output delay. At ss the sample inputs then get 11.328 ns and the record
+outputs -0.028 ns, which is what the front end and the ring buffer would
+have with a clock that reaches them and the block's pin at the same time:
+the block's records leave 0.028 ns after the pin's edge plus the
+6.0 ns budget.
 
 ============  ==============  ==============  ==============  ====================
 Mean arrival  ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    Port skew at ss
 ============  ==============  ==============  ==============  ====================
-``clk_core``  5.895 ns        3.226 ns        2.122 ns        0.154 ns (limit 0.5)
-``clk_reg``   1.774 ns        0.978 ns        0.652 ns        0.079 ns (limit 1.2)
+``clk_core``  6.028 ns        3.371 ns        2.230 ns        0.197 ns (limit 0.5)
+``clk_reg``   1.687 ns        0.920 ns        0.612 ns        0.101 ns (limit 1.2)
 ============  ==============  ==============  ==============  ====================
 
 All ports are registered inside the block, at the top or in a partition,
@@ -360,25 +367,18 @@ Estimates and open items
 
 The SRAMs have a typical Liberty view only, derated by 10% at all corners.
 Figures that rest on it are estimates: timing through the SRAMs, among it
-the bank round trips of the flat timing report (worst stage +3.21 ns, bank
-6 from the SRAM to its capture register), the clock arrivals at the SRAM
+the bank round trips of the flat timing report (worst stage +2.908 ns, bank
+6 from the SRAM to its capture register, at ss in the d9c6e1d run), the clock arrivals at the SRAM
 clock pins, and power and IR drop, which also count 6 mW for each SRAM.
 Power comes from a simulation without cell delays and leaves glitches out.
 The port budgets, skews and the partitions' figures do not rest on the
 SRAM view.
 
-These items of the last recorded sign-off are still open, with their
-figures in ``signoff/pending``:
-
-* the ``clk_core`` pin loads its driver with 219.9 fF at ss, over the
-  198.7 fF that the assumed ``sky130_fd_sc_hd__buf_2`` may drive, and 806
-  pins exceed the 0.5 ns slew limit at ss,
-* hold misses by 0.024 ns at tt and 0.011 ns at ff on 4 scan-path
-  endpoints, and flat hold by 0.060 ns at ff on the same path,
-* clock slew reaches 400 ps at tt against 150 ps on 89 register pins,
-* the comparison of the final netlist with the RTL pairs registers of
-  unpacked arrays wrongly. Equivalence with the synthesized netlist and the
-  bench on the final netlist pass.
+No item of the sign-off is open in ``signoff/pending``. The flat timing
+of the top with its four partitions reads +0.017 ns of hold at ff in both
+modes at the top (``u_tracker``) and +0.066 ns inside the partitions, and
++0.583 ns of setup at ss (``scan_in[3]`` into ``u_corr3``), in the d9c6e1d
+run.
 
 Rebuilding the views
 --------------------

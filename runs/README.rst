@@ -39,6 +39,8 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 `xcorr_top_closure`_   top        global     n/a                n/a        n/a       n/a       n/a   density 0.40: GRT-0183
 `xcorr_top_closure`_   top        repair     fail               n/a        n/a       0         n/a   cc694c7: probec_p_8, names
 `xcorr_top_closure`_   top        routed     +0.236             0          +0.061    0         0     329,032 um2 of cells
+`xcorr_top_closure`_   top        repair     +0.147             0          +0.060    0         n/a   rounds until clean, trial
+`xcorr_top_closure`_   top        routed     +0.296             0          +0.058    0         0     329,894 um2 of cells
 =====================  =========  =========  =================  =========  ========  ========  ====  ====================
 
 .. _lags_trial: lags_trial.rst
@@ -48,7 +50,12 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 .. _xcorr_top_route: xcorr_top_route.rst
 .. _xcorr_top_closure: xcorr_top_closure.rst
 
-The closure rows before the last routed one are on the first tree of the
+The last two closure rows are the repair rounds until clean: their trial on
+the 2694928 database before its round (figures of the extraction with which
+the fourth round began) and the ``make signoff`` run at d9c6e1d in a clean
+checkout, whose top passed every check of the sign-off command but the two
+pending rows that no longer failed. The closure rows before the 2694928
+routed one are on the first tree of the
 closure (before the branch nets were split), signed off with a copy of the
 configuration for slack, clocks and electrical only; their repair rounds
 are the two versions of the round in the closure record. The repair crash
@@ -61,6 +68,10 @@ is recorded in `repair_design_crash`_ and the bench's latency lines in
 The outline of the top is described in `xcorr_top_outline`_.
 
 .. _xcorr_top_outline: xcorr_top_outline.rst
+
+The release runs of both levels at 31f677a are in `release`_.
+
+.. _release: release.rst
 
 The top's placed hold with ideal clocks (-0.61 ns) comes from the routed
 partition's view, whose arcs include its own clock tree; the clock tree and

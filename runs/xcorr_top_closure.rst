@@ -434,11 +434,62 @@ margin) and put one more buffer beside an a2111oi_4 whose own edge is
 against 6.23 ns for the mean of the 75 registers at ports that the round
 finds (sign-off counts 85).
 
+Sign-off of the d9c6e1d run (``make signoff THREADS=8`` from an empty
+build in a clean checkout, 3,933 s of wall time from partition synthesis to
+the last own script)::
+
+  SIGNOFF PASS xcorr_corr: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  FAIL  electrical   pending/*: nothing fails under the pending row xcorr_top:electrical: remove the row
+  FAIL  clocks       pending/*: nothing fails under the pending row xcorr_top:clocks: remove the row
+  SIGNOFF FAIL xcorr_top (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+Every other item of both groups passed: no pin over the slew limit in
+either mode at any corner, capacitance and fanout within their limits,
+and port skew within its limit at every corner. ``make signoff`` failed
+only on that step; every own step passed. The pending list was then
+emptied (31f677a).
+
+==========================================  ====================  ====================
+Figure                                      2694928 layout        d9c6e1d layout
+                                            (one round)           (rounds until clean)
+==========================================  ====================  ====================
+setup at ss                                 +0.236 ns             +0.296 ns
+hold at tt / ff                             +0.101 / +0.061 ns    +0.098 / +0.058 ns
+pins over 0.5 ns slew at ss / tt            19 / 4                0 / 0
+register clock slew at tt                   119 ps                119 ps
+port skew, clk_core, ss / tt / ff           0.978 / 0.567 /       0.197 / 0.108 /
+                                            0.382 ns              0.077 ns
+IR drop, VDD                                0.103%                0.103%
+DRC, LVS, antennas                          clean                 clean
+flat hold at ff (top / partitions)          +0.021 / +0.066 ns    +0.017 / +0.066 ns
+worst bank round-trip stage at ss           +2.906 ns (estimate)  +2.908 ns (estimate)
+top's own clock arrival at ss, spread       1.99 ns               1.82 ns
+standard-cell area of the top               329,032 um2           329,894 um2
+==========================================  ====================  ====================
+
+Sign-off at 31f677a
+-------------------
+
+``make signoff THREADS=8`` from an empty build in a new clean checkout at
+31f677a (the pending list emptied; flow and design as at d9c6e1d), in one
+go, 4,273 s of wall time::
+
+  SIGNOFF PASS xcorr_corr: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF PASS xcorr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  make signoff: every step passed
+
+Its detailed routes, repair rounds (four, the last with nothing to
+repair), sign-off figures, flat timing and clock figures equal those of
+the d9c6e1d run above. ``runs/signoff.csv`` is recorded from it, and
+``runs/xcorr_top_final.png`` is its top. ``make handoff`` then built every
+view in the same checkout, with every check passing.
+
 Not checked
 -----------
 
-``make signoff`` has not run in one go from a clean checkout at the last
-commit: the record above restarted it twice in the same checkout. The
-integrator views were rebuilt by ``make handoff`` on the 2694928 layout;
-the integration notes still give the figures of the earlier layouts where
-they name them. Timing through the SRAMs rests on their typical-only view.
+The GDS's notch was checked with KLayout on the 16f6591 sign-off and not
+repeated since (the abstract's obstruction check runs in ``make handoff``).
+Timing through the SRAMs rests on their typical-only view. The first
+round's setup repair acts on edited nets that carry no extracted
+parasitics; the next round's extraction judges its result, and the
+sign-off the last one's.

@@ -12,25 +12,18 @@ macros.
 
 ![Routed top level](runs/xcorr_top_final.png)
 
-The design is not signed off. The partition passes sign-off in both modes
-(SIGNOFF PASS, 28 checks, with the frozen outline's area goal). The top
-was rebuilt at commit 2694928 with a placement density of 0.40, a clock
-tree of clkbuf_8 leaves with clkbuf_16 on nets wider than 200 um, clock
-nets routed without the tree's non-default rule, and a repair round after
-routing that sizes drivers, splits long routes and repairs hold, with
-incremental global and detailed routing (runs/xcorr_top_closure.rst). On
-that layout setup and hold pass at every corner and in both modes, and so
-do flat timing, scan shift, X-check, register depth, bank registers, LVS,
-DRC, antennas, IR drop, rtl, equiv and the bench on the netlist. The top's sign-off
-reads SIGNOFF OPEN (28 passed). Two groups stay open, both in
-`signoff/pending`: the slew limit on 19 pins at
-ss and 4 at tt, and the port skew of one scan-out register (0.978 ns at
-ss against 0.5 ns). `make signoff` was started from an empty build in a
-clean checkout; it stopped twice (global routing's GRT-0183, then the
-repair round's cells and names), and each time the fix was pulled and
-`make signoff` run again in the same checkout, which rebuilt from the
-stage whose inputs had changed. Its last run took 50 minutes from the
-clock tree on; every own script passed and the top's sign-off did not.
+Both levels are signed off: `make signoff THREADS=8`, run in one go from an
+empty build in a clean checkout at commit 31f677a, gives SIGNOFF PASS for
+the partition `xcorr_corr` and for the top `xcorr_top`, in both modes
+(func and shift) at ss, tt and ff, and every own script passes (flat
+timing, scan shift, X-check, register depth, bank registers, scan hops,
+layout and clock figures). `signoff/pending` is empty. The top was
+closed by repair rounds on the routed top that split long resistive
+routes, give over-limit clock nets a second driver or a buffer, hold
+registers at ports near their mean clock arrival, and repeat from fresh
+extraction until a round finds nothing to repair
+(runs/xcorr_top_closure.rst, Repair rounds until clean). Release 1.0 is
+that commit's layout (see Hand-off views).
 
 ## RTL freeze and outline
 
@@ -56,14 +49,14 @@ of its synthesized cell area.
 | Partition, setup at ss and hold at ff, extracted | no violation | +1.99 ns and +0.051 ns, both modes | partition sign-off (runs/xcorr_corr_route.rst) |
 | Partition DRC, LVS, antennas, IR drop | clean, 1.0% | clean, 0.016% | partition sign-off |
 | Partition outline | 567.64 x 707.20 um | 401,435 um2 (goal 401,436) | partition sign-off |
-| Top, setup at ss and hold, extracted | no violation | setup +0.236 ns at ss; hold +0.101 ns at tt, +0.061 ns at ff, both modes | top sign-off at 2694928 (runs/xcorr_top_closure.rst) |
+| Top, setup at ss and hold, extracted | no violation | setup +0.296 ns at ss; hold +0.098 ns at tt, +0.058 ns at ff, both modes | top sign-off in `make signoff` at 31f677a (runs/xcorr_top_closure.rst) |
 | Top DRC, LVS, antennas, IR drop | clean, 2.0% | clean, clean, clean, 0.103% with each partition's 21.76 mW | same run |
 | Top RTL comparison, equivalence, gate simulation | pass | pass | same run |
-| Top slew, capacitance, clock slew | within limits | 19 pins over 0.5 ns at ss and 4 at tt (open); capacitance within limits; clock slew 119 ps against 150 | same run |
-| Top port skew | at most 0.5 ns | 0.978 ns at ss on 1 of 85 port registers, the last of scan chain 4 (open) | same run |
-| Bank round trips, flat timing at ss | close | every stage of all seven banks positive, worst +2.906 ns (bank 6, SRAM to capture register, estimate) | `make flat-timing` on the same layout |
-| Flat hold at ff | no violation | +0.021 ns func (top), +0.066 ns in the partitions | `make flat-timing` on the same layout |
-| Scan shift, every chain | pass | 6 chains at the top (chain 4 with 3,979 registers) and 1 in the partition pass | `make scan-shift-top` on the same layout |
+| Top slew, capacitance, clock slew | within limits | no pin over 0.5 ns at any corner (worst 0.344 ns, an SRAM address pin); capacitance within limits; clock slew 119 ps against 150 | same run |
+| Top port skew | at most 0.5 ns | 0.197 ns at ss, 0.108 ns at tt, 0.077 ns at ff (clk_core) | same run |
+| Bank round trips, flat timing at ss | close | every stage of all seven banks positive, worst +2.908 ns (bank 6, SRAM to capture register, estimate) | `make flat-timing` in the same run |
+| Flat hold at ff | no violation | +0.017 ns (top), +0.066 ns in the partitions, both modes | `make flat-timing` in the same run |
+| Scan shift, every chain | pass | 6 chains at the top (chain 4 with 3,979 registers) and 1 in the partition pass | `make scan-shift-top` in the same run |
 | Outline | L, fixed at RTL freeze | 4.51 mm2 | this page |
 
 Figures that rest on the SRAMs' typical-only view are estimates. The
@@ -112,12 +105,21 @@ smaller case, and that input is not kept in CI.
 | partition LEF, Liberty and port budgets | `partition/` | |
 | pin order | `pin_order.csv`, committed as `doc/pin_order.csv` | |
 
-`make handoff` built every view, with every check passing, on the 2694928
-layout in the clean checkout of the sign-off run; `doc/pin_order.csv` came
-out unchanged. The integration notes are in `doc/integration.rst`; their
-figures name the earlier layouts they come from. Release 1.0 is not made:
-the top is not signed off (slew on 19 pins at ss, port skew of one
-scan-out register), and `signoff run --release` admits nothing open.
+`make handoff` built every view, with every check passing, in the clean
+checkout of the 31f677a sign-off run, after `make signoff`;
+`doc/pin_order.csv` came out unchanged. The integration notes are in
+`doc/integration.rst`.
+
+### Release 1.0
+
+Release 1.0 is commit 31f677a's layout: the databases, GDS and views that
+`make signoff` and `make handoff` build from that commit. Its verdicts are
+SIGNOFF PASS at both levels in both modes, and `signoff run --release`
+on both levels (runs/release.rst). Closed: every sign-off check, the
+own scripts, the hand-off views and their checks. Open: nothing in
+`signoff/pending`; the figures that rest on the SRAMs' typical-only view
+(timing through the SRAMs, power, IR drop) are estimates, the GDS has no
+metal fill, and the block's DRC did not check density.
 
 ## Building and testing
 
@@ -135,7 +137,7 @@ input. The flow is driven by make:
 
     make final-corr      # partition to GDS
     make abstract-corr   # its LEF and one Liberty view per corner
-    make final-top       # top to GDS, with a repair round on the routed top
+    make final-top       # top to GDS, with repair rounds on the routed top
     make signoff         # both levels, the sign-off command and the own scripts
     make handoff         # integrator views from the final databases (after make signoff)
     make handoff-test    # each hand-off check on its bad input
