@@ -18,9 +18,11 @@ with an empty build, and of ``make handoff`` on the databases of that run;
 the top's closure record (Top closure, Repair rounds until clean) describes
 it. In that run both levels passed every check of the sign-off command
 except two rows of the pending list that no longer failed. With the list
-emptied, ``make signoff`` at commit 31f677a, again from an empty build in a
-clean checkout, gave SIGNOFF PASS at both levels with the same layout and
-figures, and that layout is release 1.0.
+emptied, ``make signoff`` at commit 31f677a, and again at commit 7806637 on
+a new machine, each from an empty build in a clean checkout, gave SIGNOFF
+PASS at both levels with the same layout and figures, and that layout is
+release 1.0. ``make handoff`` after the 7806637 run gave the same mean
+clock arrivals and integrator budgets as below.
 
 Outline and notch
 -----------------
@@ -39,9 +41,12 @@ routing obstructions on every layer over the notch. No row, tap cell,
 strap, wire or filler of the block is made there. In the GDS the boundary
 layer (235/4) holds the L, and the only shapes that reach into the notch
 are the outer 0.5 um of the 42 ``trg_`` pin shapes on the met3 pin layer
-(70/16). This was checked with KLayout on the GDS of the 16f6591 sign-off
-and not repeated on later layouts; the obstruction check of the abstract
-below ran on the d9c6e1d database.
+(70/16). ``scripts/handoff/gds_notch.py`` read this with KLayout on the GDS
+of the 7806637 ``make signoff`` run, over every layer and the whole
+hierarchy: the boundary only touches the notch (no area inside), and the
+42 pin shapes reach 0.5 um into it (6.3 um2 in all); no other shape
+overlaps it. The obstruction check of the abstract below ran in
+``make handoff`` on the same run's database.
 
 A LEF macro has a rectangular size, so the top's abstract has
 ``SIZE 2452 BY 2452`` with its origin at the south-west corner, and only

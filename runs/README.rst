@@ -69,7 +69,9 @@ The outline of the top is described in `xcorr_top_outline`_.
 
 .. _xcorr_top_outline: xcorr_top_outline.rst
 
-The release runs of both levels at 31f677a are in `release`_.
+``make signoff`` at 31f677a and again at 7806637 (a new machine, records
+changed only) gave the last closure row's figures; the release runs of
+both levels at 7806637 are in `release`_.
 
 .. _release: release.rst
 

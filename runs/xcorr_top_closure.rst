@@ -484,11 +484,29 @@ the d9c6e1d run above. ``runs/signoff.csv`` is recorded from it, and
 ``runs/xcorr_top_final.png`` is its top. ``make handoff`` then built every
 view in the same checkout, with every check passing.
 
+The same command at 7806637 (records changed since 31f677a, no flow input),
+from an empty build in a clean checkout on a new machine, took 5,446 s::
+
+  SIGNOFF PASS xcorr_corr: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF PASS xcorr_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+  make signoff: every step passed
+
+``lock`` is not applicable there because that checkout had no locked limits
+beside it; CI and the release runs compare them. Its repair rounds were
+four, the last with nothing to repair at the same reading as in the table
+(setup +0.147 ns, hold +0.060 ns), and ``runs/signoff.csv`` came out unchanged, every figure
+equal (setup +0.296 ns at ss, hold +0.058 ns at ff, 329,894 um2 of cells,
+2,029,500 um of wire, 195.35 mW). The slew, port skew, clock slew and IR
+figures in the table above, the flat timing and the bank stages read the
+same. ``make handoff`` after it built every view with every check passing
+(309 s).
+
 Not checked
 -----------
 
-The GDS's notch was checked with KLayout on the 16f6591 sign-off and not
-repeated since (the abstract's obstruction check runs in ``make handoff``).
+The GDS's notch was read with KLayout on the 7806637 run's GDS
+(``scripts/handoff/gds_notch.py``; the integration notes, Outline and
+notch); that script reports and does not judge.
 Timing through the SRAMs rests on their typical-only view. The first
 round's setup repair acts on edited nets that carry no extracted
 parasitics; the next round's extraction judges its result, and the

@@ -13,17 +13,20 @@ macros.
 ![Routed top level](runs/xcorr_top_final.png)
 
 Both levels are signed off: `make signoff THREADS=8`, run in one go from an
-empty build in a clean checkout at commit 31f677a, gives SIGNOFF PASS for
-the partition `xcorr_corr` and for the top `xcorr_top`, in both modes
-(func and shift) at ss, tt and ff, and every own script passes (flat
-timing, scan shift, X-check, register depth, bank registers, scan hops,
-layout and clock figures). `signoff/pending` is empty. The top was
+empty build in a clean checkout, gives SIGNOFF PASS for the partition
+`xcorr_corr` and for the top `xcorr_top`, in both modes (func and shift)
+at ss, tt and ff, and every own script passes (flat timing, scan shift,
+X-check, register depth, bank registers, scan hops, layout and clock
+figures). It did so at commit 31f677a (4,273 s) and again at commit
+7806637 (5,446 s, on a new machine), whose changes after 31f677a are
+records only; both runs gave the same layout and the same figures.
+`signoff/pending` is empty. The top was
 closed by repair rounds on the routed top that split long resistive
 routes, give over-limit clock nets a second driver or a buffer, hold
 registers at ports near their mean clock arrival, and repeat from fresh
 extraction until a round finds nothing to repair
 (runs/xcorr_top_closure.rst, Repair rounds until clean). Release 1.0 is
-that commit's layout (see Hand-off views).
+that layout (see Hand-off views).
 
 ## RTL freeze and outline
 
@@ -49,7 +52,7 @@ of its synthesized cell area.
 | Partition, setup at ss and hold at ff, extracted | no violation | +1.99 ns and +0.051 ns, both modes | partition sign-off (runs/xcorr_corr_route.rst) |
 | Partition DRC, LVS, antennas, IR drop | clean, 1.0% | clean, 0.016% | partition sign-off |
 | Partition outline | 567.64 x 707.20 um | 401,435 um2 (goal 401,436) | partition sign-off |
-| Top, setup at ss and hold, extracted | no violation | setup +0.296 ns at ss; hold +0.098 ns at tt, +0.058 ns at ff, both modes | top sign-off in `make signoff` at 31f677a (runs/xcorr_top_closure.rst) |
+| Top, setup at ss and hold, extracted | no violation | setup +0.296 ns at ss; hold +0.098 ns at tt, +0.058 ns at ff, both modes | top sign-off in `make signoff` at 31f677a and 7806637 (runs/xcorr_top_closure.rst) |
 | Top DRC, LVS, antennas, IR drop | clean, 2.0% | clean, clean, clean, 0.103% with each partition's 21.76 mW | same run |
 | Top RTL comparison, equivalence, gate simulation | pass | pass | same run |
 | Top slew, capacitance, clock slew | within limits | no pin over 0.5 ns at any corner (worst 0.344 ns, an SRAM address pin); capacitance within limits; clock slew 119 ps against 150 | same run |
@@ -82,7 +85,7 @@ scripts cover what the command does not measure:
 | `scripts/bank_registers.py` | each bank's own address-pipe registers, none shared with another bank |
 | `scripts/scan_hops.tcl` | every chain traced from its scan input to its scan output, with its longest hops |
 | `scripts/wire_check.tcl` | no wire segment that the detailed router would read as diagonal, before each repair round's routing |
-| `scripts/handoff/*`, `scripts/pin_order.tcl` | the integrator views and their checks (`make handoff`) |
+| `scripts/handoff/*`, `scripts/pin_order.tcl` | the integrator views and their checks (`make handoff`), and a report of the GDS shapes in the notch (`gds_notch.py`, run by hand) |
 
 Each script is seen to fail on a bad input from `tests/cases/`, and fails
 when it cannot run. `scripts/wire_check.tcl` was seen to fail on a
@@ -106,18 +109,20 @@ smaller case, and that input is not kept in CI.
 | pin order | `pin_order.csv`, committed as `doc/pin_order.csv` | |
 
 `make handoff` built every view, with every check passing, in the clean
-checkout of the 31f677a sign-off run, after `make signoff`;
+checkouts of the 31f677a and 7806637 sign-off runs, after `make signoff`;
 `doc/pin_order.csv` came out unchanged. The integration notes are in
 `doc/integration.rst`.
 
 ### Release 1.0
 
-Release 1.0 is commit 31f677a's layout: the databases, GDS and views that
-`make signoff` and `make handoff` build from that commit. Its verdicts are
-SIGNOFF PASS at both levels in both modes, and `signoff run --release`
-on both levels (runs/release.rst). Closed: every sign-off check, the
-own scripts, the hand-off views and their checks. Open: nothing in
-`signoff/pending`; the figures that rest on the SRAMs' typical-only view
+Release 1.0 is the layout that `make signoff` builds at commit 7806637
+(the same as at 31f677a; only records changed between them): the
+databases, GDS and views that `make signoff` and `make handoff` build from
+that commit. Its verdicts are SIGNOFF PASS at both levels in both modes,
+and SIGNOFF PASS from `signoff run --release` on both levels, run one after
+the other in that checkout (runs/release.rst). Closed: every sign-off
+check, the own scripts, the hand-off views and their checks. Open: nothing
+in `signoff/pending`; the figures that rest on the SRAMs' typical-only view
 (timing through the SRAMs, power, IR drop) are estimates, the GDS has no
 metal fill, and the block's DRC did not check density.
 
