@@ -20,6 +20,7 @@ ASYNC_PORTS := rst_core_n rst_reg_n
 
 handoff: handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc handoff-partition pin-order
 	$(MAKE) --no-print-directory handoff-notes
+	$(MAKE) --no-print-directory handoff-eco
 
 $(HANDOFF_INPUTS):
 	@echo "handoff: $@ is missing, build the final databases and the partition's views first"; exit 1
