@@ -184,7 +184,30 @@ proc nearest_reset {anchor} {
 }
 
 # Clock pins go on the leaf of the nearest u_regs register on the free
-# tree (driven by a clock buffer, not a gate), at most eight new pins a leaf.
+# tree, at most eight new pins a leaf. A leaf is free when clock buffers
+# alone lead from it to the clk_core port, with no clock gate on the way.
+proc free_leaf {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set leaf $net
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk_core"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL" || $net eq $leaf} {
+      return 0
+    }
+  }
+}
+
 set leaf_load [dict create]
 proc nearest_leaf {anchor} {
   lassign $anchor ax ay
@@ -195,9 +218,7 @@ proc nearest_leaf {anchor} {
     if {![string match u_regs.* $name] || ![regexp {__s?df} [[$inst getMaster] getName]]} continue
     if {[lsearch -exact $::added $inst] >= 0} continue
     set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+    if {![free_leaf $net]} continue
     if {[dict exists $::leaf_load [$net getName]] && [dict get $::leaf_load [$net getName]] >= 8} continue
     lassign [center $inst] x y
     set distance [expr {abs($x - $ax) + abs($y - $ay)}]
@@ -340,8 +361,7 @@ set best_distance 1e18
 foreach inst [$block getInsts] {
   if {![string match u_regs.* [$inst getName]] || [lsearch -exact $added $inst] >= 0} continue
   if {![regexp {__sdfxtp_\d+$} [[$inst getMaster] getName]]} continue
-  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+  if {![free_leaf [[$inst findITerm CLK] getNet]]} continue
   lassign [center $inst] x y
   set distance [expr {abs($x - $fx) + abs($y - $fy)}]
   if {$distance < $best_distance} {
