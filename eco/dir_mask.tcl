@@ -420,8 +420,9 @@ foreach filler $fillers {
   lassign $filler name master location orient
   set cell [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $block $cell $name]
-  $inst setLocation {*}$location
+  # the orientation first: setting it moves the cell's box about its origin
   $inst setOrient $orient
+  $inst setLocation {*}$location
   set box [$inst getBBox]
   set overlap 0
   if {[dict exists $new_spans [$box yMin]]} {
