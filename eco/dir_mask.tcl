@@ -234,10 +234,6 @@ proc nearest_leaf {anchor} {
   return $best
 }
 
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] 1
-}
 global_route -start_incremental
 
 # address 0x0007 and the two strobes
@@ -302,7 +298,7 @@ hook_all [add_cell eco_dir_mask_select mux4_1 $fire_anchor] \
 hook_all [add_cell eco_dir_mask_fire and2b_1 $fire_anchor] [list A_N $masked B $fire_old X $fire_next]
 hook $fire_reg D $fire_next
 
-# fill is taken out and put back, but for the pieces under new cells
+# fill is taken out for the legalizer and placed again after routing
 set fillers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -406,43 +402,18 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas
 
-# fill: the old pieces where they still fit, new ones in the gaps
-set new_spans [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]]} {
-    set box [$inst getBBox]
-    dict lappend new_spans [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
-set restored 0
-set dropped {}
+# Fill again. filler_placement names each piece after its row and site, so
+# the pieces away from the new cells come back under their old names.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set kept 0
 foreach filler $fillers {
   lassign $filler name master location orient
-  set cell [[ord::get_db] findMaster $master]
-  set inst [odb::dbInst_create $block $cell $name]
-  # the orientation first: setting it moves the cell's box about its origin
-  $inst setOrient $orient
-  $inst setLocation {*}$location
-  set box [$inst getBBox]
-  set overlap 0
-  if {[dict exists $new_spans [$box yMin]]} {
-    foreach span [dict get $new_spans [$box yMin]] {
-      if {[$box xMin] < [lindex $span 1] && [lindex $span 0] < [$box xMax]} {
-        set overlap 1
-        break
-      }
-    }
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+    incr kept
   }
-  if {$overlap} {
-    odb::dbInst_destroy $inst
-    lappend dropped $name
-    continue
-  }
-  $inst setPlacementStatus PLACED
-  incr restored
 }
-filler_placement -prefix ECO_FILL_ {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-puts "eco: $restored fill cells put back, [llength $dropped] under new cells removed"
+puts "eco: [llength $fillers] fill cells before, $kept of them again in place under their names"
 global_connect
 check_placement -verbose
 write_db $::env(ECO_OUT)
