@@ -225,6 +225,12 @@ ci: ci-corr check-floorplan-test guards-test
 	env BLOCK=xcorr_corr ODB=$(CORR_RESULTS)/3_3_place_gp.odb CONFIG=flow/xcorr_corr/config.mk \
 	  SYNTH_STAT=$(CORR)/reports/synth_stat.txt PROJECT_DIR=$(PROJECT_DIR) $(OPENROAD) $(CHECK_FLOORPLAN)
 
+# labelled pictures of the routed levels for runs/
+.PHONY: pictures
+pictures: final-corr final-top
+	openroad -python -exit scripts/layout_picture.py $(CORR_RESULTS)/6_final.odb runs/xcorr_corr_final.png 400
+	openroad -python -exit scripts/layout_picture.py $(TOP_RESULTS)/6_final.odb runs/xcorr_top_final.png 800
+
 # placement pictures for runs/
 images: place-corr place-top
 	openroad -python -exit flow/lib/picture.py $(CORR_RESULTS)/3_place.odb runs/xcorr_corr_place.png 480

@@ -86,3 +86,8 @@ handoff-eco-test:
 	cat $(HANDOFF_TEST)/pin_order.log
 	grep -q "^same view: pin order line .*: FAIL" $(HANDOFF_TEST)/pin_order.log
 	@echo "the release 1.1 view comparison stops on its bad input as it must"
+
+# the ECO's layout with every cell that release 1.0 did not have marked
+.PHONY: pictures-eco
+pictures-eco: eco-layout
+	openroad -python -exit scripts/layout_picture.py $(ECO_RESULTS)/6_final.odb runs/xcorr_top_eco.png 800 $(TOP_RESULTS)/6_final.odb

@@ -20,18 +20,30 @@ partition tested where it stands, and passes the same checks.
 Mutants
 -------
 
+The draw below is that of the CI run at commit c30db05, made with
+``signoff run signoff/xcorr_top.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/signoff_top``.
+Three runs at commit 64d43c9, which has the same RTL and bench, drew the
+same mutants with the same verdicts::
+
+  PASS  mutants      2 of 2 items passed, 535 s
+          note: survivor 11 (all): rtl/xcorr_clkgate.sv:8: u_corr0.g_pair[0].u_pair.u_product_gate.clk inverted at pin CLK of u_tracker.g_direction[4].u_stat_gate.u_cell
+          note: survivor 96 (control): rtl/xcorr_bank.sv:40: u_regs.snap_req[2] inverted in 'snap_req && (snap_issued || snap_issue)', in the logic of u_bank2.snap_issued
+          note: survivor 108 (control): rtl/xcorr_corr_pair.sv:41: u_corr2.g_pair[3].u_pair.u_unload_gate.en stuck at 1
+
 ==========================  ============  ===========  ==========
 Draw                        caught        survived     proved
 ==========================  ============  ===========  ==========
-all modules (30)            29            1            1
-control logic (20)          18            2            1
+all modules (30)            29            1            0
+control logic (20)          18            2            0
 ==========================  ============  ===========  ==========
 
 A first draw left five survivors. Two were caught by better tests: a
 crossbar route to bank 6 that wrote zeros which a later pair overwrote
 (caught by the wait of a snapshot read and by a core reset in mid-unload
 followed by a read of the whole slot), and a register-port reset that
-``test_mode`` did not hold off (caught by the modes run). Three remain:
+``test_mode`` did not hold off (caught by the modes run). Partition 0's
+reset of ``acc_valid`` stuck off, a survivor of that draw, is no longer
+drawn. The current draw leaves three survivors:
 
 =========  ==============================================  =======================================================
 Survivor   Mutant                                          Why no port shows it
@@ -39,11 +51,56 @@ Survivor   Mutant                                          Why no port shows it
 11         clock pin of direction 4's statistics gate      the register loads the same data half a cycle early,
            inverted                                        and the direction is read again only 60 cycles later
 96         bank 2 snapshot request inverted in the issue   bank 2 repeats the same read while the request is
-           flag                                            held; the core has already taken the first result
-106        partition 0's reset of ``acc_valid`` stuck off  the extra valid cycle reaches the crossbar while its own
-                                                           reset, one register earlier, still holds it
+           flag                                            held, and the core has already taken the first result
+108        enable of pair 3's unload gate in partition 2   the pair's unload register also shifts between
+           stuck at 1                                      unloads, but the next transfer reloads every word
+                                                           before one is shifted out, and ``acc_data`` is zero
+                                                           outside an unload
 =========  ==============================================  =======================================================
 
-The reasons were checked by simulating RTL copies with each change through
-the runs that come closest. Gate-level simulation has been run only on the
+Survivor 108 is a clock-gate enable whose extra loads nothing uses, so no
+test can catch it. Sign-off replaces such a mutant when its equivalence
+proof finishes, and at the top's size the proof did not decide it.
+
+The reasons for 11 and 96 were checked by simulating RTL copies with each
+change through the runs that come closest. The reason for 108 was checked
+by simulating the partition beside a copy with that enable tied high, under
+random samples, window strobes on and off the 64-sample period, core resets
+in mid-unload and test mode. Their ``acc_data`` and ``acc_valid`` were equal
+in every cycle, and the same comparison failed at once with the enable tied
+to the transfer alone. Gate-level simulation has been run only on the
 synthesized netlists, with a throw-away configuration, and not by sign-off.
+
+The partition's own configuration draws its mutants from the partition
+alone. Its draw is that of the CI run at commit 1b2e68c, made with
+``signoff run signoff/xcorr_corr.toml --only lock,design,bench,coverage,mutants -j 2 --out build/ci/signoff_corr``
+(build/ci/signoff_corr/mutants/mutants.csv). The CI run at commit c30db05
+drew the same mutants with the same verdicts::
+
+  PASS  mutants      2 of 2 items passed, 336 s
+          note: survivor 92 (control): rtl/xcorr_corr.sv:67: product_index[1] inverted in 'product_index + 1'b1', in the logic of product_index (Yosys's $add, pin A, bit 1 of 6)
+
+==========================  ============  ===========  ==========
+Partition's draw            caught        survived     proved
+==========================  ============  ===========  ==========
+all modules (30)            30            0            0
+control logic (20)          19            1            1
+==========================  ============  ===========  ==========
+
+=========  ==============================================  =======================================================
+Survivor   Mutant                                          Why no port shows it
+=========  ==============================================  =======================================================
+92         bit 1 of ``product_index`` inverted at the      the mutated count runs from x to (x ^ 2) + 1, which
+           input of its incrementer                        takes the values of each group of four in another
+                                                           order (0, 3, 2, 1, 4) and reaches 62 after exactly
+                                                           62 steps like the true count, and ``product_index``
+                                                           is only compared with 62
+=========  ==============================================  =======================================================
+
+Survivor 92 changes no output of the partition, so no test can catch it.
+Sign-off did not prove it equivalent. The mutated count differs from the
+true one between its resets and agrees only where it is compared. The
+reason was checked with a throw-away cycle model of the product stage's
+registers (``product_valid``, ``product_last`` and ``product_index``), run
+beside the original under window strobes on and off the 64-sample period,
+in which ``product_valid`` and ``product_last`` were equal in every cycle.
