@@ -282,19 +282,29 @@ for {set bit 0} {$bit < 16} {incr bit} {
   hook $read_reg($bit) D $read_next
 }
 
-# fire path: one 16:1 select by direction3, then the old decision
+# fire path
+# u_regs lies about a millimetre south of the tracker. The 16:1 select
+# stands beside the mask registers, so that four copies of direction3 go
+# south and one masked bit comes back, in place of sixteen mask nets of
+# over a millimetre each (a first run's repair rounds split those twice).
 set fire_old [pin_net $fire_reg D]
 set masked [add_net eco_dir_mask_masked]
 set fire_next [add_net eco_dir_mask_fire]
+set select_anchor [center $read_reg(8)]
+for {set bit 0} {$bit < 4} {incr bit} {
+  set direction_copy($bit) [add_net eco_dir_mask_direction_$bit]
+  hook_all [add_cell eco_dir_mask_direction_buffer_$bit buf_4 $fire_anchor] \
+    [list A $direction($bit) X $direction_copy($bit)]
+}
 for {set group 0} {$group < 4} {incr group} {
   set select($group) [add_net eco_dir_mask_select_$group]
   set base [expr {4 * $group}]
-  hook_all [add_cell eco_dir_mask_select_$group mux4_1 $fire_anchor] \
+  hook_all [add_cell eco_dir_mask_select_$group mux4_1 $select_anchor] \
     [list A0 $q($base) A1 $q([expr {$base + 1}]) A2 $q([expr {$base + 2}]) A3 $q([expr {$base + 3}]) \
-      S0 $direction(0) S1 $direction(1) X $select($group)]
+      S0 $direction_copy(0) S1 $direction_copy(1) X $select($group)]
 }
-hook_all [add_cell eco_dir_mask_select mux4_1 $fire_anchor] \
-  [list A0 $select(0) A1 $select(1) A2 $select(2) A3 $select(3) S0 $direction(2) S1 $direction(3) X $masked]
+hook_all [add_cell eco_dir_mask_select mux4_4 $select_anchor] \
+  [list A0 $select(0) A1 $select(1) A2 $select(2) A3 $select(3) S0 $direction_copy(2) S1 $direction_copy(3) X $masked]
 hook_all [add_cell eco_dir_mask_fire and2b_1 $fire_anchor] [list A_N $masked B $fire_old X $fire_next]
 hook $fire_reg D $fire_next
 

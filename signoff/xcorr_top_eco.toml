@@ -96,11 +96,11 @@ except = ["FILLER_*"]
 reason = "fill cells where the new cells and repair buffers stand are removed, and the repair rounds place the fill again; fill carries no logic and no wire"
 
 # Sizes of the change, counted from the patched RTL's synthesis and the ECO
-# script (runs/eco_dir_mask.rst): 78 cells drawn (16 scan registers, 16
+# script (runs/eco_dir_mask.rst): 82 cells drawn (16 scan registers, 16
 # hold muxes, 16 reset gates, 16 read-back gates, 7 decode and strobe cells,
-# 1 reset buffer, 6 fire-path cells) and about 140 nets touched (78 new, 62
-# with new pins). The bounds leave the repair rounds about as much again
-# (hold cells on the new paths, split buffers, antenna diodes).
+# 1 reset buffer, 10 fire-path cells) and about 145 nets touched. The
+# bounds, set before the first run, leave the repair rounds about as much
+# again (hold cells on the new paths, split buffers, antenna diodes).
 [[goal]]
 figure = "cells_added"
 max = 150

@@ -134,18 +134,29 @@ Verilog, Yosys with the slang front end, OpenROAD and OpenROAD-flow-scripts
 
     .ci/run
 
-which runs the bench, coverage and mutants at both levels, the four-state
-check, the partition through global placement with the flow's guards and the
-early sign-off, the routed partition's abstract, the top's synthesis with
-its early sign-off and the register-depth check, and each own check on a bad
-input. The flow is driven by make:
+which runs, in two parallel phases within 15 threads, the bench, coverage
+and mutants of the partition, of release 1.0's top and of release 1.1's
+patched RTL, the four-state check of both RTL trees, the partition through
+global placement with the flow's guards and its early sign-off, the top's
+and the patched RTL's synthesis with their early sign-off, the
+register-depth and bank-register checks, and each own check on a bad input.
+CI writes the partition's timing views from its placed database
+(`make abstract-corr-placed`, placement-estimated parasitics), since the
+top's synthesis and the early sign-off read only its ports and rough
+timing; the synthesized netlists and the early figures came out the same
+as with the routed views. Only `make abstract-corr` (the routed
+partition's views) feeds a layout or a hand-off. The flow is driven by
+make:
 
     make final-corr      # partition to GDS
     make abstract-corr   # its LEF and one Liberty view per corner
-    make final-top       # top to GDS, with repair rounds on the routed top
-    make signoff         # both levels, the sign-off command and the own scripts
-    make handoff         # integrator views from the final databases (after make signoff)
+    make final-top       # release 1.0's top to GDS, with repair rounds on the routed top
+    make eco-synth       # release 1.1's patched RTL through the top's synthesis
+    make eco-layout      # release 1.1: the DIR_MASK ECO on release 1.0's routed top
+    make signoff         # both levels of 1.0 and the ECO, the sign-off command and the own scripts
+    make handoff         # integrator views of 1.0 and 1.1 (after make signoff)
     make handoff-test    # each hand-off check on its bad input
+    make pictures        # labelled pictures of the routed levels for runs/
 
 Build outputs go to `build/`.
 
