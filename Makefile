@@ -255,7 +255,7 @@ SIGNOFF_STEPS := \
   "env ODB=$(TOP_RESULTS)/6_final.odb $(OPENROAD) scripts/scan_hops.tcl"
 
 .PHONY: signoff signoff-tops
-signoff: final-corr final-top eco-layout eco-synth
+signoff: final-corr final-top eco-final eco-synth
 	failed=""; \
 	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 	  echo "== $$step"; \

@@ -183,8 +183,10 @@ proc nearest_reset {anchor} {
   return $best
 }
 
-# Clock pins go on the leaf of the nearest u_regs register on the free
-# tree, at most eight new pins a leaf. A leaf is free when clock buffers
+# Clock pins go on the free-tree leaf of a u_regs register whose buffer
+# stands nearest, at most three new pins a leaf: with six, and the leaf
+# chosen by its register's place, a leaf's clock slew rose to 157 ps at tt
+# against the limit of 150. A leaf is free when clock buffers
 # alone lead from it to the clk_core port, with no clock gate on the way.
 proc free_leaf {net} {
   if {$net eq "NULL"} {
@@ -219,8 +221,8 @@ proc nearest_leaf {anchor} {
     if {[lsearch -exact $::added $inst] >= 0} continue
     set net [[$inst findITerm CLK] getNet]
     if {![free_leaf $net]} continue
-    if {[dict exists $::leaf_load [$net getName]] && [dict get $::leaf_load [$net getName]] >= 8} continue
-    lassign [center $inst] x y
+    if {[dict exists $::leaf_load [$net getName]] && [dict get $::leaf_load [$net getName]] >= 3} continue
+    lassign [center [[$net getFirstOutput] getInst]] x y
     set distance [expr {abs($x - $ax) + abs($y - $ay)}]
     if {$distance < $best_distance} {
       set best $net

@@ -5,6 +5,7 @@ ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_SYNTH := $(ECO)/synth
 ECO_RESULTS := $(ECO)/results
+ECO_FINAL := $(ECO)/final
 ECO_ORFS := $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/xcorr_top/config.mk RTL_DIR=$(PROJECT_DIR)/$(ECO_SRC) \
   $(call orfs_dirs,$(ECO_SYNTH))
 
@@ -44,22 +45,39 @@ eco-layout: final-top
 	      EXTRA_LIBS="$(TOP_LIBS)" $(OPENROAD) flow/lib/final.tcl > $(ECO)/logs/6_final.log 2>&1 && \
 	    $(ECO_LAYOUT_ORFS) do-gds'
 
+# The final database, netlist, SPEF and GDS of release 1.1, with the layout
+# script's nets that share a name with their driving cell renamed
+# (eco/names.tcl).
+ECO_FINAL_ORFS := $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/xcorr_top/config.mk WORK_HOME=$(PROJECT_DIR)/$(ECO) \
+  RESULTS_DIR=$(PROJECT_DIR)/$(ECO_FINAL) LOG_DIR=$(PROJECT_DIR)/$(ECO)/final_logs \
+  REPORTS_DIR=$(PROJECT_DIR)/$(ECO)/reports OBJECTS_DIR=$(PROJECT_DIR)/$(ECO)/objects
+
+.PHONY: eco-final
+eco-final: eco-layout
+	$(STAGE) $(ECO)/final.stamp $(ECO_RESULTS)/6_final.odb eco/names.tcl flow/lib/final.tcl $(TOP_FLOW) -- \
+	  sh -c 'rm -rf $(ECO_FINAL) $(ECO)/final_logs && mkdir -p $(ECO_FINAL) $(ECO)/final_logs && \
+	    env ECO_IN=$(ECO_RESULTS)/6_final.odb ECO_OUT=$(ECO_FINAL)/6_5_names.odb \
+	      $(OPENROAD) eco/names.tcl > $(ECO)/final_logs/6_5_names.log 2>&1 && \
+	    env INPUT=$(ECO_FINAL)/6_5_names.odb RESULTS=$(ECO_FINAL) REPORTS_DIR=$(PROJECT_DIR)/$(ECO)/reports \
+	      EXTRA_LIBS="$(TOP_LIBS)" $(OPENROAD) flow/lib/final.tcl > $(ECO)/final_logs/6_final.log 2>&1 && \
+	    $(ECO_FINAL_ORFS) do-gds'
+
 # own checks on the ECO, beside release 1.0's in make signoff
-ECO_FLAT := FLAT_OUT=build/flat/eco FLAT_TOP_ODB=$(ECO_RESULTS)/6_final.odb FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef
+ECO_FLAT := FLAT_OUT=build/flat/eco FLAT_TOP_ODB=$(ECO_FINAL)/6_final.odb FLAT_TOP_SPEF=$(ECO_FINAL)/6_final.spef
 ECO_SIGNOFF_STEPS := \
-  "$(MAKE) --no-print-directory scan-shift-top SCAN=build/scan/eco SCAN_TOP_DB=$(ECO_RESULTS)/6_final.odb" \
+  "$(MAKE) --no-print-directory scan-shift-top SCAN=build/scan/eco SCAN_TOP_DB=$(ECO_FINAL)/6_final.odb" \
   "$(MAKE) --no-print-directory flat-timing $(ECO_FLAT)" \
   "$(MAKE) --no-print-directory layout-figures $(ECO_FLAT)" \
   "scripts/xcheck.sh $(ECO_SRC)" \
   "scripts/register_depth.py $(ECO_SYNTH)/results/1_synth.v" \
-  "scripts/register_depth.py $(ECO_RESULTS)/6_final.v" \
-  "scripts/bank_registers.py $(ECO_RESULTS)/6_final.v" \
-  "env ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/scan_hops.tcl" \
+  "scripts/register_depth.py $(ECO_FINAL)/6_final.v" \
+  "scripts/bank_registers.py $(ECO_FINAL)/6_final.v" \
+  "env ODB=$(ECO_FINAL)/6_final.odb $(OPENROAD) scripts/scan_hops.tcl" \
   "$(MAKE) --no-print-directory check-floorplan-eco"
 
 .PHONY: check-floorplan-eco
 check-floorplan-eco:
-	env BLOCK=xcorr_top ODB=$(ECO_RESULTS)/6_final.odb CONFIG=flow/xcorr_top/config.mk \
+	env BLOCK=xcorr_top ODB=$(ECO_FINAL)/6_final.odb CONFIG=flow/xcorr_top/config.mk \
 	  EXTRA_LIBS="$(TOP_LIBS)" PROJECT_DIR=$(PROJECT_DIR) $(OPENROAD) $(CHECK_FLOORPLAN)
 
 # Release 1.1 views from the ECO's database. Its pins and outline are
@@ -70,8 +88,8 @@ HANDOFF_ECO := build/handoff-1.1
 handoff-eco:
 	$(MAKE) --no-print-directory handoff-lef
 	$(MAKE) --no-print-directory handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc handoff-partition \
-	  HANDOFF=$(HANDOFF_ECO) HANDOFF_TOP_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_TOP_GDS=$(ECO_RESULTS)/6_final.gds
-	env ODB=$(ECO_RESULTS)/6_final.odb OUT=$(HANDOFF_ECO)/pin_order.csv $(HANDOFF_OPENROAD) scripts/pin_order.tcl \
+	  HANDOFF=$(HANDOFF_ECO) HANDOFF_TOP_ODB=$(ECO_FINAL)/6_final.odb HANDOFF_TOP_GDS=$(ECO_FINAL)/6_final.gds
+	env ODB=$(ECO_FINAL)/6_final.odb OUT=$(HANDOFF_ECO)/pin_order.csv $(HANDOFF_OPENROAD) scripts/pin_order.tcl \
 	  > $(HANDOFF_ECO)/pin_order.log 2>&1 || { tail -5 $(HANDOFF_ECO)/pin_order.log; exit 1; }
 	scripts/handoff/same_view.py doc/pin_order.csv $(HANDOFF_ECO)/pin_order.csv --what "pin order"
 	scripts/handoff/same_view.py $(HANDOFF)/lef/xcorr_top.lef $(HANDOFF_ECO)/lef/xcorr_top.lef --what LEF
@@ -89,5 +107,5 @@ handoff-eco-test:
 
 # the ECO's layout with every cell that release 1.0 did not have marked
 .PHONY: pictures-eco
-pictures-eco: eco-layout
-	openroad -python -exit scripts/layout_picture.py $(ECO_RESULTS)/6_final.odb runs/xcorr_top_eco.png 800 $(TOP_RESULTS)/6_final.odb
+pictures-eco: eco-final
+	openroad -python -exit scripts/layout_picture.py $(ECO_FINAL)/6_final.odb runs/xcorr_top_eco.png 800 $(TOP_RESULTS)/6_final.odb

@@ -73,7 +73,7 @@ Layout script
    out, every start cell is locked and only the new cells are legalized.
 2. Each new register's clock pin goes on the leaf of the nearest ``u_regs``
    register of the free tree (clock buffers alone from ``clk_core``), at
-   most eight a leaf. The sixteen registers, in a nearest-neighbour order,
+   most three a leaf. The sixteen registers, in a nearest-neighbour order,
    enter scan chain 4 ahead of the nearest such register.
 3. Wires are removed from the touched nets only, then incremental global
    routing, detailed routing, antenna repair (up to three rounds) and fill.

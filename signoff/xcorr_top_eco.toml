@@ -7,8 +7,8 @@ design = "designs/xcorr_top_eco.json"
 
 [files]
 synth = "build/eco/synth/results/1_synth.v"
-odb = "build/eco/results/6_final.odb"
-gds = "build/eco/results/6_final.gds"
+odb = "build/eco/final/6_final.odb"
+gds = "build/eco/final/6_final.gds"
 
 # the flow's copy of the SRAM LEF, with a gate area on every input pin
 [[macro]]
