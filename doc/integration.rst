@@ -418,3 +418,26 @@ pin order                         each top pin with its edge, layer and position
 The committed constraints place their port delays with ``at_mean_arrival``,
 which they take from the sign-off installation (``/opt/signoff/sdc.tcl``),
 so only the hand-off SDC reads in other tools.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the direction fire mask DIR_MASK (register 0x07, read and
+write, reset 0 by ``rst_core_n``). Bit ``d`` keeps direction ``d`` of the
+set in use from firing, so that a direction that points at a known
+interference source is still decided, updates its statistics and sends its
+record, with ``trg_fire`` 0, and never sets FREEZE through AUTO_FREEZE. The
+mask is read by the tracker's decision register at ``A0 + 14 + 4d``. A
+reset of ``clk_reg``'s domain alone leaves it as it is. Its rows in the
+register map and in "Requests that meet" are in the Snina-XCORR interface,
+and the rule in the specification's sections Noise tracker, Freeze and
+Register port.
+
+The change was made as an ECO on release 1.0's routed top. Ports, pin
+shapes, pin order, outline and the place of every release 1.0 cell are
+frozen, so the top LEF and ``doc/pin_order.csv`` are those of release 1.0
+(``make handoff`` compares both) and the station chip's floorplan does not
+change. The other views (GDS, netlists, SPEF, Liberty and the integrator
+SDC) must be taken from release 1.1's database (``make handoff`` writes
+them to ``build/handoff-1.1/``). The partitions and the SRAMs are
+unchanged.

@@ -49,6 +49,7 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 .. _xcorr_corr_route: xcorr_corr_route.rst
 .. _xcorr_top_route: xcorr_top_route.rst
 .. _xcorr_top_closure: xcorr_top_closure.rst
+.. _eco_dir_mask: eco_dir_mask.rst
 
 The last two closure rows are the repair rounds until clean: their trial on
 the 2694928 database before its round (figures of the extraction with which
@@ -77,10 +78,23 @@ both levels at 7806637 are in `release`_.
 
 The top's placed hold with ideal clocks (-0.61 ns) comes from the routed
 partition's view, whose arcs include its own clock tree; the clock tree and
-its repair mend it. Pictures of the levels, with registers coloured by unit,
-grey logic, tap and fill cells, dark macros and red pins:
+its repair mend it. Pictures of the placed levels, with registers coloured
+by unit, grey logic, tap and fill cells, dark macros and red pins:
 
 .. image:: xcorr_corr_place.png
-.. image:: xcorr_corr_final.png
 .. image:: xcorr_top_place.png
+
+Labelled pictures of the routed levels (``make pictures``), from the
+release 1.0 databases that ``make final-top`` rebuilt from an empty build
+on 2026-12-23 (two builds with equal final netlist and DEF, whose sign-off
+figures equal those recorded at 7806637): the partitions, banks and table by name, the
+registers of the engine, tracker and register block with an outline of
+each group, the pair units of the partition, and on the third picture the
+cells of the DIR_MASK ECO that release 1.0 did not have
+(``make pictures-eco``). Only registers keep their unit's name after
+synthesis, so the grey logic between the outlines is not assigned to a
+unit.
+
+.. image:: xcorr_corr_final.png
 .. image:: xcorr_top_final.png
+.. image:: xcorr_top_eco.png

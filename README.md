@@ -126,6 +126,19 @@ in `signoff/pending`; the figures that rest on the SRAMs' typical-only view
 (timing through the SRAMs, power, IR drop) are estimates, the GDS has no
 metal fill, and the block's DRC did not check density.
 
+### Release 1.1
+
+Release 1.1 is release 1.0 plus the direction fire mask DIR_MASK
+(register 0x07), made as an ECO on release 1.0's routed top: the RTL,
+specification, model and bench change is `eco/dir_mask.patch`, the
+layout change `eco/dir_mask.tcl` followed by the frozen flow's repair
+rounds (`make eco-layout`, `make eco-final`), and its sign-off
+configuration `signoff/xcorr_top_eco.toml` (name `xcorr_top-dirmask`,
+with the top's locked limits, a `[frozen]` table on release 1.0's
+database and goals on the cells added and nets rerouted). Release 1.0
+stays as it is and `make final-top` still builds it. The record is
+runs/eco_dir_mask.rst; the state of its sign-off is given there.
+
 ## Building and testing
 
 The tools are those of the machine: the `signoff` command, Verilator, Icarus
