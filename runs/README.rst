@@ -41,6 +41,7 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 `xcorr_top_closure`_   top        routed     +0.236             0          +0.061    0         0     329,032 um2 of cells
 `xcorr_top_closure`_   top        repair     +0.147             0          +0.060    0         n/a   rounds until clean, trial
 `xcorr_top_closure`_   top        routed     +0.296             0          +0.058    0         0     329,894 um2 of cells
+`eco_dir_mask`_        top        ECO        +0.283             0          +0.061    0         0     331,800 um2 of cells
 =====================  =========  =========  =================  =========  ========  ========  ====  ====================
 
 .. _lags_trial: lags_trial.rst
@@ -70,7 +71,9 @@ The outline of the top is described in `xcorr_top_outline`_.
 
 .. _xcorr_top_outline: xcorr_top_outline.rst
 
-``make signoff`` at 31f677a and again at 7806637 (a new machine, records
+The ECO row is release 1.1's DIR_MASK change on that layout, signed off
+with four misses (clock slew, one strobe's slew, frozen placement, nets
+rerouted). ``make signoff`` at 31f677a and again at 7806637 (a new machine, records
 changed only) gave the last closure row's figures; the release runs of
 both levels at 7806637 are in `release`_.
 

@@ -104,3 +104,36 @@ reason was checked with a throw-away cycle model of the product stage's
 registers (``product_valid``, ``product_last`` and ``product_index``), run
 beside the original under window strobes on and off the 64-sample period,
 in which ``product_valid`` and ``product_last`` were equal in every cycle.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a tenth run, dir_mask (seed 10), for the DIR_MASK register
+(``signoff/xcorr_top_eco.toml``, on the patched RTL that ``make eco-src``
+builds). The model loads each DIR_MASK write at the core edge given in the
+specification's Register port section and reads the mask at tracker stage
+4, so every record of every run is checked with its exact ``trg_fire``. The
+run reads the register back, then masks half the directions of a set in
+which directions d and d + 8 share their lag paths. Each masked direction
+is compared window by window with an unmasked twin that sees the same sums,
+and every direction is seen both masked while exceeding and firing. Six
+writes set or clear one bit so that it is loaded one edge before, at and one
+edge after the stage-4 read of an exceeding decision, and the record's
+``trg_fire`` is checked in each case. With AUTO_FREEZE set, the only
+direction that can exceed leaves FREEZE clear while masked and freezes once
+unmasked. A write while frozen changes neither FREEZE nor FROZEN and masks
+the decisions after the release. Finally ``rst_reg_n`` alone and then
+``rst_core_n`` alone are applied in mid-traffic with a mask set, each during
+a DIR_MASK read and followed by an access in the first cycle after it. The
+mask survives the first and is cleared by the second, by read-back and by
+the decisions that follow.
+
+Copies of the patched RTL with the mask left out of the decision, read one
+edge early or late, left out of the freeze path, or not reset by
+``rst_core_n`` each fail this run (scratch copies, not kept). The nine
+release 1.0 runs pass unchanged on the patched RTL; the registers run, which
+writes random data to the formerly unused 0x07, now sees 18 firing
+decisions instead of 32, as the model predicts. The ten runs take 3.1 s of
+simulation. In the ECO's sign-off at f4848cf the bench passed (14 of 14),
+coverage reached 100% of lines and branches, and mutants passed with the
+same three survivors as release 1.0 (11, 96, 108).

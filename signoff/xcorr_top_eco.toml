@@ -92,8 +92,6 @@ load_ff = 20
 [frozen]
 start = "build/flow/xcorr_top/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells where the new cells and repair buffers stand are removed, and the repair rounds place the fill again; fill carries no logic and no wire"
 
 # Sizes of the change, counted from the patched RTL's synthesis and the ECO
 # script (runs/eco_dir_mask.rst): 82 cells drawn (16 scan registers, 16

@@ -136,8 +136,26 @@ rounds (`make eco-layout`, `make eco-final`), and its sign-off
 configuration `signoff/xcorr_top_eco.toml` (name `xcorr_top-dirmask`,
 with the top's locked limits, a `[frozen]` table on release 1.0's
 database and goals on the cells added and nets rerouted). Release 1.0
-stays as it is and `make final-top` still builds it. The record is
-runs/eco_dir_mask.rst; the state of its sign-off is given there.
+stays as it is and `make final-top` still builds it.
+
+**Release 1.1 is not signed off.** Its last layout (commit f4848cf, built
+in a clean checkout on the release 1.0 stages of a `make signoff` run from
+an empty build) gave SIGNOFF FAIL with 27 checks passed, equivalence
+against the patched RTL's netlist, the RTL comparison, gate simulation,
+crossings, DRC, LVS, antennas, slack (setup +0.283 ns at ss, hold +0.061
+ns) and power among them. It misses the clock slew at tt (186 ps on the
+new registers' leaves, against 150), the slew of the read strobe (0.90 ns
+at ss, against 0.5), frozen placement (7 release 1.0 cells moved by the
+repair rounds) and the goal on nets rerouted (344, bound 300). Each is in
+`signoff/pending` with its cause and the next fix. Its own steps passed
+(scan shift with chain 4 at 3,995 registers, flat timing, four-state
+check, register depth, bank registers, scan hops) but for the floorplan
+check, which counts fill cells on a final database. `make handoff` built
+its views, with the pin order and LEF equal to release 1.0's. The bench,
+coverage and mutants of the patched RTL pass, with the new run
+`test=dir_mask` (runs/bench.rst). The record is runs/eco_dir_mask.rst.
+In the same run release 1.0 was rebuilt and signed off again (SIGNOFF PASS
+at both levels, same figures, every own step passing).
 
 ## Building and testing
 
