@@ -95,6 +95,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
+  # Fill pieces only take up the empty sites of a finished layout.
+  if {[string match *__fill_* [$master getName]]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set placed [expr {$cell_area / $row_area}]

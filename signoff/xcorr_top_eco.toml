@@ -93,12 +93,15 @@ load_ff = 20
 start = "build/flow/xcorr_top/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# Sizes of the change, counted from the patched RTL's synthesis and the ECO
-# script (runs/eco_dir_mask.rst): 82 cells drawn (16 scan registers, 16
-# hold muxes, 16 reset gates, 16 read-back gates, 7 decode and strobe cells,
-# 1 reset buffer, 10 fire-path cells) and about 145 nets touched. The
-# bounds, set before the first run, leave the repair rounds about as much
-# again (hold cells on the new paths, split buffers, antenna diodes).
+# Sizes of the change, counted from the patched RTL's synthesis and the
+# first ECO script (runs/eco_dir_mask.rst): 82 cells drawn (16 scan
+# registers, 16 hold muxes, 16 reset gates, 16 read-back gates, 7 decode and
+# strobe cells, 1 reset buffer, 10 fire-path cells) and about 145 nets
+# touched. The bounds, set before the first run, leave the repair rounds
+# about as much again (hold cells on the new paths, split buffers, antenna
+# diodes). They are kept as set: the present script draws 122 cells,
+# among them the hold delays, repeaters and leaf buffers that the repair
+# rounds added before, and touches 182 nets.
 [[goal]]
 figure = "cells_added"
 max = 150
