@@ -17,7 +17,8 @@
 #   driven by sdfxtp_1 (1.7 ns of slew at ss): the address bits are decoded
 #   in groups beside the registers that drive them;
 # - both strobes beside the address register stood 420 um from their 16
-#   loads (0.90 ns): they stand at the middle of their loads;
+#   loads (0.90 ns): they are made beside DECODE's register and each runs
+#   to its loads from a buf_12;
 # - new registers on existing leaves about 250 um away gave 186 ps of clock
 #   slew at tt: they get two leaf buffers of their own, clkbuf_16 cells
 #   that drive the way to them;
@@ -174,7 +175,8 @@ for {set bit 0} {$bit < 4} {incr bit} {
 set fire_reg [find_inst {u_tracker.fire4$_DFF_P_}]
 
 # The mask registers stand beside the read-back registers that they feed;
-# the strobes, select and reset tap at the middle (median) of those.
+# the select, the masked bit's buffer and the reset tap at the middle
+# (median) of those.
 set xs {}
 set ys {}
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -720,9 +722,9 @@ set entry [center [scan_source $scan_in]]
 # The new registers' scan enable comes from a buf_4 of their own on the
 # successor's enable net (sixteen more loads on that net gave it 1.2 ns of
 # slew at ss), and their scan input through a dlygate4sd3_1 beside the
-# register that now feeds them: their own leaf comes out about 0.06 ns after
-# that register's clock at ff, which left -0.06 ns of hold on the first
-# scan input. The exit into the successor runs from the later clock to the
+# register that now feeds them: with one clkbuf_8 leaf beside the
+# registers, that leaf came about 0.06 ns after that register's clock at
+# ff, which left -0.06 ns of hold on the first scan input. The exit into the successor runs from the later clock to the
 # earlier one.
 set scan_enable [add_net eco_dir_mask_scan_enable_net]
 hook_all [add_cell eco_dir_mask_scan_enable buf_4 $registers_middle] [list A [pin_net $successor SCE] X $scan_enable]
