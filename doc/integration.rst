@@ -440,4 +440,5 @@ frozen, so the top LEF and ``doc/pin_order.csv`` are those of release 1.0
 change. The other views (GDS, netlists, SPEF, Liberty and the integrator
 SDC) must be taken from release 1.1's database (``make handoff`` writes
 them to ``build/handoff-1.1/``). The partitions and the SRAMs are
-unchanged.
+unchanged. Release 1.1 is signed off at the same limits as release 1.0, with
+its own configuration and figures (README, section Release 1.1).

@@ -42,6 +42,7 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 `xcorr_top_closure`_   top        repair     +0.147             0          +0.060    0         n/a   rounds until clean, trial
 `xcorr_top_closure`_   top        routed     +0.296             0          +0.058    0         0     329,894 um2 of cells
 `eco_dir_mask`_        top        ECO        +0.283             0          +0.061    0         0     331,800 um2 of cells
+`eco_dir_mask`_        top        ECO        +0.289             0          +0.054    0         0     331,550 um2 of cells
 =====================  =========  =========  =================  =========  ========  ========  ====  ====================
 
 .. _lags_trial: lags_trial.rst
@@ -71,9 +72,10 @@ The outline of the top is described in `xcorr_top_outline`_.
 
 .. _xcorr_top_outline: xcorr_top_outline.rst
 
-The ECO row is release 1.1's DIR_MASK change on that layout, signed off
-with four misses (clock slew, one strobe's slew, frozen placement, nets
-rerouted). ``make signoff`` at 31f677a and again at 7806637 (a new machine, records
+The ECO rows are release 1.1's DIR_MASK change on that layout: the first
+(f4848cf) signed off with four misses (clock slew, one strobe's slew,
+frozen placement, nets rerouted), the second (8f80d99, the script drawn so
+that the repair rounds find nothing to do) with SIGNOFF PASS. ``make signoff`` at 31f677a and again at 7806637 (a new machine, records
 changed only) gave the last closure row's figures; the release runs of
 both levels at 7806637 are in `release`_.
 

@@ -134,6 +134,7 @@ edge early or late, left out of the freeze path, or not reset by
 release 1.0 runs pass unchanged on the patched RTL; the registers run, which
 writes random data to the formerly unused 0x07, now sees 18 firing
 decisions instead of 32, as the model predicts. The ten runs take 3.1 s of
-simulation. In the ECO's sign-off at f4848cf the bench passed (14 of 14),
+simulation. In the ECO's sign-offs at f4848cf and at 8f80d99 (the one in
+``make signoff`` that gave SIGNOFF PASS) the bench passed (14 of 14),
 coverage reached 100% of lines and branches, and mutants passed with the
 same three survivors as release 1.0 (11, 96, 108).

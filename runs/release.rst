@@ -91,3 +91,49 @@ Top, after the partition::
   N/A   faults       no [[fault]] is listed for this run
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS xcorr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Release 1.1
+===========
+
+``signoff run signoff/xcorr_top_eco.toml --release -j 4`` (1,268 s) in the
+clean checkout at commit 8f80d99 after its ``make signoff THREADS=8``
+(SIGNOFF PASS for ``xcorr_corr``, ``xcorr_top`` and ``xcorr_top-dirmask``,
+every own step passed, 3,894 s; runs/eco_dir_mask.rst, Results). The record
+check compares the run's figures with ``runs/signoff.csv`` as that
+``make signoff`` recorded it::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  size         2 of 2 items passed, 5 s
+  PASS  design       14 of 14 items passed, 9 s
+  PASS  structure    6 of 6 items passed, 34 s
+  PASS  equiv        6 of 6 items passed, 77 s
+  PASS  antenna      1 of 1 items passed, 102 s
+  PASS  crossings    7 of 7 items passed, 140 s
+  PASS  placement    4 of 4 items passed, 184 s
+  PASS  frozen       5 of 5 items passed, 185 s
+  PASS  grid         7 of 7 items passed, 347 s
+  PASS  parasitics   3 of 3 items passed, 404 s
+  PASS  electrical   19 of 19 items passed, 404 s
+  PASS  slack        39 of 39 items passed, 405 s
+  PASS  corners      12 of 12 items passed, 405 s
+  PASS  routing      6 of 6 items passed, 418 s
+  PASS  coverage     3 of 3 items passed, 479 s
+  PASS  bench        14 of 14 items passed, 482 s
+  PASS  exceptions   3 of 3 items passed, 551 s
+  PASS  constrained  19 of 19 items passed, 552 s
+  PASS  clocks       16 of 16 items passed, 552 s
+  PASS  sdc          23 of 23 items passed, 552 s
+  PASS  macros       11 of 11 items passed, 651 s
+  PASS  power        4 of 4 items passed, 690 s
+  PASS  lvs          11 of 11 items passed, 737 s
+  PASS  ir           2 of 2 items passed, 747 s
+  PASS  gatesim      20 of 20 items passed, 774 s
+  PASS  rtl          6 of 6 items passed, 798 s
+  PASS  drc          3 of 3 items passed, 1187 s
+  PASS  mutants      2 of 2 items passed, 1259 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS xcorr_top-dirmask: 32 passed; not applicable: rebuilt, faults

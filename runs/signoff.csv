@@ -36,16 +36,16 @@ xcorr_top-dirmask,bench_bank_latency_cycles,4
 xcorr_top-dirmask,bench_bank_latency_spread_cycles,0
 xcorr_top-dirmask,bench_direction_cycles,4
 xcorr_top-dirmask,bench_trigger_latency_cycles,140
-xcorr_top-dirmask,cell_area_um2,331798
+xcorr_top-dirmask,cell_area_um2,331550
 xcorr_top-dirmask,core_area_um2,5.95506e+06
 xcorr_top-dirmask,die_area_um2,6.0123e+06
 xcorr_top-dirmask,excepted_endpoints,344
 xcorr_top-dirmask,exceptions,16
-xcorr_top-dirmask,hold_slack_ns,0.06097
+xcorr_top-dirmask,hold_slack_ns,0.054373
 xcorr_top-dirmask,max_delays_ns,13.333
 xcorr_top-dirmask,period_ns,13.333
-xcorr_top-dirmask,power_mw,195.532
-xcorr_top-dirmask,setup_slack_ns,0.283482
+xcorr_top-dirmask,power_mw,195.504
+xcorr_top-dirmask,setup_slack_ns,0.289461
 xcorr_top-dirmask,synth_cells,15793
 xcorr_top-dirmask,timed_endpoints,18006
-xcorr_top-dirmask,wire_length_um,2.05503e+06
+xcorr_top-dirmask,wire_length_um,2.04524e+06

@@ -26,7 +26,8 @@ routes, give over-limit clock nets a second driver or a buffer, hold
 registers at ports near their mean clock arrival, and repeat from fresh
 extraction until a round finds nothing to repair
 (runs/xcorr_top_closure.rst, Repair rounds until clean). Release 1.0 is
-that layout (see Hand-off views).
+that layout (see Hand-off views). Release 1.1, the DIR_MASK register
+made as an ECO on it, is signed off too (Release 1.1 below).
 
 ## RTL freeze and outline
 
@@ -61,6 +62,8 @@ of its synthesized cell area.
 | Flat hold at ff | no violation | +0.017 ns (top), +0.066 ns in the partitions, both modes | `make flat-timing` in the same run |
 | Scan shift, every chain | pass | 6 chains at the top (chain 4 with 3,979 registers) and 1 in the partition pass | `make scan-shift-top` in the same run |
 | Outline | L, fixed at RTL freeze | 4.51 mm2 | this page |
+| Release 1.1 ECO: cells added, nets rerouted | at most 150 and 300 (set before the first ECO run) | 122 and 243; no release 1.0 cell resized or moved | ECO sign-off in `make signoff` at 8f80d99 (runs/eco_dir_mask.rst) |
+| Release 1.1: setup at ss, hold, clock slew at tt | no violation, 150 ps | +0.289 ns, +0.054 ns at ff, 119 ps | same run |
 
 Figures that rest on the SRAMs' typical-only view are estimates. The
 sign-off figures are recorded in `runs/signoff.csv` by `signoff run
@@ -81,7 +84,7 @@ scripts cover what the command does not measure:
 | `scripts/scan_shift.py` | every scan chain of both levels shifts through exactly its registers |
 | `scripts/flat_timing.tcl` | setup and hold across the top and its four partitions, with the seven bank round trips |
 | `scripts/layout_figures.tcl`, `scripts/clock_figures.tcl` | utilization, clock insertion delay and skew per level and flat |
-| `scripts/check_floorplan.tcl` | floorplan and scan targets of a placed level |
+| `scripts/check_floorplan.tcl` | floorplan and scan targets of a placed level or a final database (fill pieces not counted) |
 | `scripts/bank_registers.py` | each bank's own address-pipe registers, none shared with another bank |
 | `scripts/scan_hops.tcl` | every chain traced from its scan input to its scan output, with its longest hops |
 | `scripts/wire_check.tcl` | no wire segment that the detailed router would read as diagonal, before each repair round's routing |
@@ -138,24 +141,38 @@ with the top's locked limits, a `[frozen]` table on release 1.0's
 database and goals on the cells added and nets rerouted). Release 1.0
 stays as it is and `make final-top` still builds it.
 
-**Release 1.1 is not signed off.** Its last layout (commit f4848cf, built
-in a clean checkout on the release 1.0 stages of a `make signoff` run from
-an empty build) gave SIGNOFF FAIL with 27 checks passed, equivalence
-against the patched RTL's netlist, the RTL comparison, gate simulation,
-crossings, DRC, LVS, antennas, slack (setup +0.283 ns at ss, hold +0.061
-ns) and power among them. It misses the clock slew at tt (186 ps on the
-new registers' leaves, against 150), the slew of the read strobe (0.90 ns
-at ss, against 0.5), frozen placement (7 release 1.0 cells moved by the
-repair rounds) and the goal on nets rerouted (344, bound 300). Each is in
-`signoff/pending` with its cause and the next fix. Its own steps passed
-(scan shift with chain 4 at 3,995 registers, flat timing, four-state
-check, register depth, bank registers, scan hops) but for the floorplan
-check, which counts fill cells on a final database. `make handoff` built
-its views, with the pin order and LEF equal to release 1.0's. The bench,
+**Release 1.1 is signed off.** It is the layout that `make signoff`
+builds at commit 8f80d99: in a clean checkout whose build began empty
+(`make final-corr final-top THREADS=8` at fb512e1, then brought to
+8f80d99, which changes only the ECO's files, its configuration,
+`signoff/pending` and the floorplan check), `make signoff THREADS=8`
+(3,894 s) found every release 1.0 stage up to date, built the ECO and
+gave SIGNOFF PASS for `xcorr_corr` (28 passed), `xcorr_top` (release
+1.0, 30 passed, same figures as before) and `xcorr_top-dirmask` (31
+passed), with every own step passing; `signoff run
+signoff/xcorr_top_eco.toml --release` then gave SIGNOFF PASS (32 passed,
+record included; runs/release.rst). Figures of that run: setup +0.289 ns
+at ss, hold +0.054 ns at ff (both modes), clock slew 119 ps at tt, no pin
+over 0.5 ns of slew, power 195.50 mW, IR drop 0.103%; 122 cells added, 0
+resized, 0 moved, 243 nets rerouted (bounds 150 and 300, set before the
+first ECO run); flat hold at ff +0.015 ns at the top and +0.066 ns in the
+partitions, every bank stage positive (worst +2.908 ns, estimate); scan
+chain 4 at 3,995 registers. Equivalence is against the patched RTL's
+netlist and the RTL comparison against the patched RTL; ports, pins, pin
+order, outline and the place of every release 1.0 cell are unchanged
+(frozen check). `make handoff` builds its views into `build/handoff-1.1/`
+and checks its pin order and LEF equal to release 1.0's. The bench,
 coverage and mutants of the patched RTL pass, with the new run
-`test=dir_mask` (runs/bench.rst). The record is runs/eco_dir_mask.rst.
-In the same run release 1.0 was rebuilt and signed off again (SIGNOFF PASS
-at both levels, same figures, every own step passing).
+`test=dir_mask` (runs/bench.rst). The record, with the nine layout runs
+before this one and why each failed, is runs/eco_dir_mask.rst. Commit
+8df6d26 and later change only comments of the layout script and records;
+the ECO rebuilt at 8df6d26 has the same final DEF and netlist
+(runs/eco_dir_mask.rst, Results). Open: nothing in `signoff/pending`; the
+worst hold of the ECO (+0.054 ns at ff, the table data path into the new
+registers through its delay cell) is below the flow's own repair margin
+of 0.06 ns, as release 1.0's +0.058 ns is; the estimates of release 1.0
+(SRAM typical-only views, no metal fill, no density check) hold for 1.1
+too.
 
 ## Building and testing
 
