@@ -237,12 +237,10 @@ images: place-corr place-top
 	openroad -python -exit flow/lib/picture.py $(TOP_RESULTS)/3_place.odb runs/xcorr_top_place.png 720
 
 # Sign-off of both levels from their final databases, then the project's
-# own checks, for release 1.0 and for the ECO on it (mk/eco.mk). Every step
-# runs, and the target fails if any step failed. The two tops are signed
-# off side by side once the partition's run has passed.
+# own checks. Every step runs, and the target fails if any step failed.
 SIGNOFF_STEPS := \
   "signoff run signoff/xcorr_corr.toml -j 4 --record" \
-  "$(MAKE) --no-print-directory signoff-tops" \
+  "signoff run signoff/xcorr_top.toml -j 8 --record" \
   "$(MAKE) --no-print-directory scan-shift-corr" \
   "$(MAKE) --no-print-directory scan-shift-top" \
   "$(MAKE) --no-print-directory flat-timing" \
@@ -252,27 +250,22 @@ SIGNOFF_STEPS := \
   "scripts/register_depth.py $(TOP_RESULTS)/1_synth.v" \
   "scripts/register_depth.py $(TOP_RESULTS)/6_final.v" \
   "scripts/bank_registers.py $(TOP_RESULTS)/6_final.v" \
-  "env ODB=$(TOP_RESULTS)/6_final.odb $(OPENROAD) scripts/scan_hops.tcl"
+  "env ODB=$(TOP_RESULTS)/6_final.odb $(OPENROAD) scripts/scan_hops.tcl" \
+  "$(MAKE) --no-print-directory check-floorplan-final"
 
-.PHONY: signoff signoff-tops
-signoff: final-corr final-top eco-final eco-synth
+.PHONY: signoff check-floorplan-final
+signoff: final-corr final-top
 	failed=""; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  sh -c "$$step" || failed="$$failed\n  $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then printf "make signoff: failed steps:$$failed\n"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-signoff-tops:
-	mkdir -p build/signoff
-	signoff run signoff/xcorr_top.toml -j 4 --record > build/signoff/xcorr_top.log 2>&1 & top=$$!; \
-	signoff run signoff/xcorr_top_eco.toml -j 4 --record > build/signoff/xcorr_top_eco.log 2>&1 & eco=$$!; \
-	failed=""; \
-	wait $$top || failed="$$failed xcorr_top"; \
-	wait $$eco || failed="$$failed xcorr_top-dirmask"; \
-	tail -n 45 build/signoff/xcorr_top.log build/signoff/xcorr_top_eco.log; \
-	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
+check-floorplan-final:
+	env BLOCK=xcorr_top ODB=$(TOP_RESULTS)/6_final.odb CONFIG=flow/xcorr_top/config.mk \
+	  EXTRA_LIBS="$(TOP_LIBS)" PROJECT_DIR=$(PROJECT_DIR) $(OPENROAD) $(CHECK_FLOORPLAN)
 
 # the project's own checks
 include $(wildcard mk/*.mk)

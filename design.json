@@ -63,7 +63,8 @@
       "+test=framing +seed=6",
       "+test=registers +seed=7",
       "+test=tracker +seed=8",
-      "+test=modes +seed=9"
+      "+test=modes +seed=9",
+      "+test=dir_mask +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

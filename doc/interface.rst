@@ -88,6 +88,8 @@ Address  Name            Access  Reset        Fields
 0x04     THRESHOLD_K     RW      0x40         [7:0] K, unsigned, 4 fraction bits
 0x05     AVG_SHIFT       RW      4            [3:0] averaging shift of the statistics
 0x06     WARMUP          RW      16           [15:0] warm-up windows after a restart
+0x07     DIR_MASK        RW      0            [15:0] bit d keeps direction d of the set in use from firing
+                                              (from release 1.1)
 0x08     STATUS          RO/W1C  0            [0] FROZEN, [1] SWITCH_PENDING, [2] TABLE_REFUSED (write 1
                                               to clear), [3] ENGINE_ACTIVE, [4] FRAMING
 0x09     WINDOW_COUNT    RO      0            [15:0] windows started since reset
@@ -147,6 +149,15 @@ write of DELAY, SET or PAIR_MASK while windows run     taken by the next window 
                                                        restart of statistics and warm-up
 write of K, AVG_SHIFT, WARMUP while windows run        K and AVG_SHIFT act on the next decision processed;
                                                        WARMUP at the next restart
+DIR_MASK write meeting a decision of that direction    the decision reads DIR_MASK at tracker stage 4
+(from release 1.1)                                     (``A0 + 14 + 4d``): a write loaded at that edge or later
+                                                       acts from the direction's next decision, one loaded
+                                                       earlier acts on this one; statistics, warm-up and the
+                                                       record are the same either way, only ``trg_fire`` differs
+DIR_MASK write while frozen (from release 1.1)         carried out at once like any control register write;
+                                                       FREEZE and FROZEN do not change; the mask acts on every
+                                                       decision whose stage 4 loads after the write, those
+                                                       after the release included
 RUN cleared in a window                                the window completes and is processed, then framing stops
 FREEZE set, by write or by a firing decision           windows started afterwards are not written; FROZEN rises
                                                        after the last bank write of the windows already started

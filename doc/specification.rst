@@ -290,7 +290,7 @@ sum ``S`` of a decision, with all divisions rounding toward minus infinity:
    \begin{aligned}
    x &= 256 S, \qquad \delta = x - m, \qquad e = |\delta| \\
    t &= m + \lfloor K a / 16 \rfloor \\
-   \mathrm{fire} &= \mathrm{enabled} \wedge (x > t) \\
+   \mathrm{fire} &= \mathrm{enabled} \wedge \neg\,\mathrm{masked}_d \wedge (x > t) \\
    \mathrm{excess} &= \mathrm{sat}_{18}\left(\lfloor (x - t) / 256 \rfloor\right) \\
    m' &= m + \lfloor \delta / 2^s \rfloor \\
    a' &= a + \lfloor (e - a) / 2^s \rfloor
@@ -300,6 +300,16 @@ sum ``S`` of a decision, with all divisions rounding toward minus infinity:
 statistics before the update. K is read at ``A0 + 12 + 4d`` and AVG_SHIFT at
 ``A0 + 13 + 4d``, so a write takes effect from the first decision whose stage
 reads it.
+
+From release 1.1, ``masked_d`` is bit ``d`` of DIR_MASK, read at
+``A0 + 14 + 4d`` by tracker stage 4, the decision register. The mask acts on
+the direction of the set in use, whatever that set is. A masked decision is
+processed as any other: its statistics update by the same rule, it counts as
+warm-up like the rest of its pass, and its record leaves with its window,
+direction and excess, with ``trg_fire`` 0. A masked decision never sets FREEZE
+(see Freeze). A DIR_MASK write loaded at the edge ``A0 + 14 + 4d`` or later
+does not act on direction ``d`` of that window; one loaded at
+``A0 + 13 + 4d`` or earlier does.
 
 Statistics and warm-up restart when a window with the restart flag reaches the
 engine, and after reset. The restart stays pending through passes over slots
@@ -323,7 +333,9 @@ Freeze
 ------
 
 FREEZE can be set by a register write, or by the first firing decision while
-AUTO_FREEZE is 1, at the edge of that decision's record. It is cleared only by a
+AUTO_FREEZE is 1, at the edge of that decision's record. A decision of a
+direction masked by DIR_MASK does not fire, so it never sets FREEZE (from
+release 1.1). It is cleared only by a
 register write of 0 (release). A firing decision at the edge of a release keeps
 FREEZE set. A window whose first sample is captured while
 FREEZE is 1 is not written, so the eight stored windows stay readable. Windows
@@ -354,6 +366,13 @@ what the core is carrying out. The front end raises a request only after the
 synchronized acknowledge from the core has been low for two consecutive
 ``clk_reg`` cycles, and it drops the request when it sees the acknowledge.
 
+The front end raises the request at the first ``clk_reg`` edge at which ``reg_req`` is high,
+no acknowledge is pending and the synchronized acknowledge has been low for two
+cycles. The core synchronizes the request in two stages. Counting ``C1`` as the first
+``clk_core`` edge at which the first stage captures a raised request, the
+second stage holds it from ``C2``, the core loads address, write enable and
+write data at ``C3``, and a write to a control register is loaded at ``C4``.
+
 The core synchronizes the request, loads address, write enable and write data
 into its own registers, carries out the access and raises its acknowledge with
 the read data held in a register that ``rst_core_n`` does not clear. It drops the
@@ -383,7 +402,7 @@ from the synchronizer through one register near each partition.
 =============================  ==========================================  ==========================================
 Effect                         ``rst_core_n`` alone                        ``rst_reg_n`` alone
 =============================  ==========================================  ==========================================
-control registers              to reset values                             unchanged
+control registers, DIR_MASK    to reset values                             unchanged
 framing, windows in flight     stopped and lost, count 0                   unchanged
 written flags, statistics      cleared, restart pending                    unchanged
 banks and table contents       unchanged                                   unchanged

@@ -1,6 +1,6 @@
 # CI's partition views, from the placed partition with placement-estimated
-# parasitics. They serve only the top's and the ECO's synthesis and the early
-# sign-off of both in CI. make signoff builds the routed views (abstract-corr)
+# parasitics. They serve only the top's synthesis and its early
+# sign-off in CI. make signoff builds the routed views (abstract-corr)
 # into the same folder, and only those may go into a layout or a hand-off.
 #
 # Writing here removes abstract-corr's stamp, so that a later make

@@ -19,8 +19,8 @@ ASYNC_PORTS := rst_core_n rst_reg_n
 	handoff-notes pin-order handoff-test
 
 handoff: handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc handoff-partition pin-order
+	scripts/handoff/same_view.py $(HANDOFF_LEF_REFERENCE) $(HANDOFF)/lef/xcorr_top.lef --what LEF
 	$(MAKE) --no-print-directory handoff-notes
-	$(MAKE) --no-print-directory handoff-eco
 
 $(HANDOFF_INPUTS):
 	@echo "handoff: $@ is missing, build the final databases and the partition's views first"; exit 1
@@ -123,13 +123,28 @@ handoff-partition: $(HANDOFF_CORR_ODB) $(HANDOFF_CORR_VIEWS)
 	python3 scripts/handoff/port_budgets.py $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/budgets_$(mode).tsv) --design xcorr_corr \
 	  --sources "constraints/xcorr_corr.func.sdc and constraints/xcorr_corr.shift.sdc" --out $(HANDOFF)/partition/xcorr_corr_budgets.rst
 
-# pin order for the station chip's top, committed in doc/
+# Pin order for the station chip's top. Pins, pin order and outline are
+# frozen since release 1.0, so the order read from the layout must equal
+# the committed doc/pin_order.csv, and the LEF the committed LEF of
+# release 1.1 (doc/xcorr_top_1.1.lef).
+HANDOFF_LEF_REFERENCE := doc/xcorr_top_1.1.lef
 pin-order: $(HANDOFF_TOP_ODB)
 	mkdir -p $(HANDOFF)
-	env ODB=$(HANDOFF_TOP_ODB) OUT=doc/pin_order.csv $(HANDOFF_OPENROAD) scripts/pin_order.tcl > $(HANDOFF)/pin_order.log 2>&1 || \
+	env ODB=$(HANDOFF_TOP_ODB) OUT=$(HANDOFF)/pin_order.csv $(HANDOFF_OPENROAD) scripts/pin_order.tcl > $(HANDOFF)/pin_order.log 2>&1 || \
 	  { tail -5 $(HANDOFF)/pin_order.log; exit 1; }
-	cp doc/pin_order.csv $(HANDOFF)/pin_order.csv
 	grep "^pin order" $(HANDOFF)/pin_order.log
+	scripts/handoff/same_view.py doc/pin_order.csv $(HANDOFF)/pin_order.csv --what "pin order"
+
+# The comparison must stop on a pin order with two pins swapped.
+.PHONY: same-view-test
+same-view-test:
+	mkdir -p $(HANDOFF_TEST)
+	awk -f tests/cases/pin_order_swap.awk doc/pin_order.csv > $(HANDOFF_TEST)/pin_order_swapped.csv
+	! scripts/handoff/same_view.py doc/pin_order.csv $(HANDOFF_TEST)/pin_order_swapped.csv --what "pin order" \
+	  > $(HANDOFF_TEST)/pin_order.log
+	cat $(HANDOFF_TEST)/pin_order.log
+	grep -q "^same view: pin order line .*: FAIL" $(HANDOFF_TEST)/pin_order.log
+	@echo "the view comparison stops on its bad input as it must"
 
 handoff-notes:
 	python3 scripts/handoff/notes.py $(HANDOFF) > $(HANDOFF)/NOTES.rst

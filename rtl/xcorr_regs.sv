@@ -17,6 +17,7 @@ module xcorr_regs
   output logic [27:0]            pair_mask,
   output logic [7:0]             threshold_k,
   output logic [3:0]             avg_shift,
+  output logic [15:0]            dir_mask,
   output logic [15:0]            warmup,
   output logic                   config_change,
   input  logic                   fire_next,
@@ -217,6 +218,7 @@ module xcorr_regs
   logic write_k;
   logic write_shift;
   logic write_warmup;
+  logic write_dir_mask;
   logic write_status;
   logic write_errors;
 
@@ -227,6 +229,7 @@ module xcorr_regs
   assign write_k = control_write && access_addr[7:0] == 8'h04;
   assign write_shift = control_write && access_addr[7:0] == 8'h05;
   assign write_warmup = control_write && access_addr[7:0] == 8'h06;
+  assign write_dir_mask = control_write && access_addr[7:0] == 8'h07;
   assign write_status = control_write && access_addr[7:0] == 8'h08;
   assign write_errors = control_write && access_addr[7:0] == 8'h0B;
 
@@ -254,11 +257,14 @@ module xcorr_regs
     if (!rst_n) begin
       set <= '0;
       avg_shift <= 4'd4;
+      dir_mask <= '0;
     end else begin
       if (write_set)
         set <= access_data[1:0];
       if (write_shift)
         avg_shift <= access_data[3:0];
+      if (write_dir_mask)
+        dir_mask <= access_data[15:0];
     end
   end
 
@@ -362,6 +368,7 @@ module xcorr_regs
       8'h04: control_rdata[7:0] = threshold_k;
       8'h05: control_rdata[3:0] = avg_shift;
       8'h06: control_rdata[15:0] = warmup;
+      8'h07: control_rdata[15:0] = dir_mask;
       8'h08: control_rdata[4:0] = {framing, engine_active, table_refused, set_pending != '0,
                                    freeze && !writes_pending};
       8'h09: control_rdata[15:0] = window_count;

@@ -83,6 +83,7 @@ module xcorr_top
   logic [27:0] pair_mask;
   logic [7:0]  threshold_k;
   logic [3:0]  avg_shift;
+  logic [15:0] dir_mask;
   logic [15:0] warmup;
   logic        config_change;
   logic        fire_next;
@@ -124,6 +125,7 @@ module xcorr_top
     .pair_mask      (pair_mask),
     .threshold_k    (threshold_k),
     .avg_shift      (avg_shift),
+    .dir_mask       (dir_mask),
     .warmup         (warmup),
     .config_change  (config_change),
     .fire_next      (fire_next),
@@ -505,6 +507,7 @@ module xcorr_top
     .sum           (sum),
     .threshold_k   (threshold_k),
     .avg_shift     (avg_shift),
+    .dir_mask      (dir_mask),
     .warmup        (warmup),
     .warmup_left   (warmup_left),
     .fire_next     (fire_next),

@@ -14,6 +14,7 @@ module xcorr_tracker
   input  logic signed [SUM_W-1:0] sum,
   input  logic [7:0]              threshold_k,
   input  logic [3:0]              avg_shift,
+  input  logic [15:0]             dir_mask,
   input  logic [15:0]             warmup,
   output logic [15:0]             warmup_left,
   output logic                    fire_next,
@@ -205,6 +206,8 @@ module xcorr_tracker
   end
 
   // stage 4: decision and x - t
+  // DIR_MASK is read here: a masked direction is decided, recorded and
+  // updated as any other, but never fires.
   logic                     valid4;
   logic [3:0]               direction4;
   logic                     fire4;
@@ -219,7 +222,7 @@ module xcorr_tracker
 
   always_ff @(posedge clk_core) begin
     direction4 <= direction3;
-    fire4 <= record_enabled && LIMIT_W'(x3) > limit3;
+    fire4 <= record_enabled && !dir_mask[direction3] && LIMIT_W'(x3) > limit3;
     diff4 <= DIFF_W'(x3) - DIFF_W'(limit3);
   end
 

@@ -138,3 +138,34 @@ simulation. In the ECO's sign-offs at f4848cf and at 8f80d99 (the one in
 ``make signoff`` that gave SIGNOFF PASS) the bench passed (14 of 14),
 coverage reached 100% of lines and branches, and mutants passed with the
 same three survivors as release 1.0 (11, 96, 108).
+
+Release 1.1's function folded into rtl/ and tb/
+-----------------------------------------------
+
+The DIR_MASK patch of release 1.1 is folded into ``rtl/``, ``tb/`` and
+``doc/``; ``tb/`` then equals the specification's locked bench. Run on
+the folded RTL, before any layout of release 1.2, with
+``signoff run signoff/xcorr_top.toml --only lock,design,bench,coverage,mutants -j 8``::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  bench        14 of 14 items passed, 43 s
+  PASS  coverage     3 of 3 items passed, 46 s
+  PASS  mutants      2 of 2 items passed, 297 s
+          note: survivor 11 (all): rtl/xcorr_clkgate.sv:8: u_corr0.g_pair[0].u_pair.u_product_gate.clk inverted at pin CLK of u_tracker.g_direction[4].u_stat_gate.u_cell
+          note: survivor 96 (control): rtl/xcorr_bank.sv:40: u_regs.snap_req[2] inverted in 'snap_req && (snap_issued || snap_issue)', in the logic of u_bank2.snap_issued
+          note: survivor 108 (control): rtl/xcorr_corr_pair.sv:41: u_corr2.g_pair[3].u_pair.u_unload_gate.en stuck at 1
+  figures: bench_direction_cycles=4 bench_trigger_latency_cycles=140 bench_bank_latency_cycles=4 bench_bank_latency_spread_cycles=0
+
+==========================  ============  ===========  ==========
+Draw of this run            caught        survived     proved
+==========================  ============  ===========  ==========
+all modules (30)            29            1            0
+control logic (20)          18            2            0
+==========================  ============  ===========  ==========
+
+The survivors of this run are 11, 96 and 108, the mutants of the table in
+Mutants above, with the reasons given there; the draw and verdicts equal
+those of release 1.0's runs and of release 1.1's ECO sign-offs. Coverage
+reached 100% of lines and branches. The ten runs of the top's bench are
+listed in ``design.json``; ``test=dir_mask`` (seed 10) is the tenth.

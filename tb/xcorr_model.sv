@@ -24,6 +24,7 @@ package xcorr_model;
   localparam bit [15:0] REG_THRESHOLD_K = 16'h0004;
   localparam bit [15:0] REG_AVG_SHIFT = 16'h0005;
   localparam bit [15:0] REG_WARMUP = 16'h0006;
+  localparam bit [15:0] REG_DIR_MASK = 16'h0007;
   localparam bit [15:0] REG_STATUS = 16'h0008;
   localparam bit [15:0] REG_WINDOW_COUNT = 16'h0009;
   localparam bit [15:0] REG_LAST_WRITTEN = 16'h000A;
@@ -75,6 +76,7 @@ package xcorr_model;
     bit issued;
     bit restarts_statistics;
     bit enabled;
+    bit masked [DIRECTIONS];
     int lag_value [PARTS][PAIRS][LAGS];
     int contribution [BANKS][PASS_CYCLES];
     int sum [DIRECTIONS];
@@ -93,6 +95,7 @@ package xcorr_model;
       issued = 1'b0;
       restarts_statistics = 1'b0;
       enabled = 1'b0;
+      foreach (masked[d]) masked[d] = 1'b0;
       foreach (lag_value[p, k, i]) lag_value[p][k][i] = 0;
       foreach (contribution[b, t]) contribution[b][t] = 0;
       foreach (sum[d]) sum[d] = 0;
@@ -111,7 +114,14 @@ package xcorr_model;
     bit [7:0] threshold_k;
     bit [3:0] avg_shift;
     bit [15:0] warmup;
+    bit [15:0] dir_mask;
     bit config_changed;
+
+    // DIR_MASK write on its way through the port, loaded at mask_edge
+    bit mask_scheduled;
+    longint mask_edge;
+    bit [15:0] mask_value;
+    longint mask_loaded_cycle;
 
     // status
     bit frozen;
@@ -159,6 +169,8 @@ package xcorr_model;
     longint last_sample_cycle [int];
     int decisions;
     int fires;
+    int masked_exceeding [DIRECTIONS];
+    int direction_fires [DIRECTIONS];
     int model_errors;
     string model_message;
 
@@ -180,6 +192,11 @@ package xcorr_model;
       model_message = "";
       decisions = 0;
       fires = 0;
+      foreach (masked_exceeding[d]) begin
+        masked_exceeding[d] = 0;
+        direction_fires[d] = 0;
+      end
+      mask_loaded_cycle = -1;
       reset();
     endfunction
 
@@ -196,6 +213,8 @@ package xcorr_model;
       threshold_k = 8'h40;
       avg_shift = 4'd4;
       warmup = 16'd16;
+      dir_mask = '0;
+      mask_scheduled = 1'b0;
       config_changed = 1'b0;
       frozen = 1'b0;
       table_refused = 1'b0;
@@ -307,6 +326,21 @@ package xcorr_model;
 
       update_set_in_use();
       update_frozen();
+      load_dir_mask();
+    endfunction
+
+    function void schedule_dir_mask(longint load_edge, bit [15:0] value);
+      mask_scheduled = 1'b1;
+      mask_edge = load_edge;
+      mask_value = value;
+    endfunction
+
+    function void load_dir_mask();
+      if (!mask_scheduled || cycle != mask_edge)
+        return;
+      dir_mask = mask_value;
+      mask_scheduled = 1'b0;
+      mask_loaded_cycle = cycle;
     endfunction
 
     function void count_framing_error();
@@ -365,6 +399,13 @@ package xcorr_model;
 
       if (relative == PASS_START)
         start_pass(w);
+
+      // tracker stage 4 reads DIR_MASK one edge before the record
+      if (w.issued && relative >= FIRST_RECORD - 1 && relative <= LAST_RECORD - 1 &&
+          (relative - FIRST_RECORD + 1) % 4 == 0) begin
+        d = int'(relative - FIRST_RECORD + 1) / 4;
+        w.masked[d] = dir_mask[d];
+      end
 
       if (w.issued && relative >= FIRST_RECORD && relative <= LAST_RECORD && (relative - FIRST_RECORD) % 4 == 0) begin
         d = int'(relative - FIRST_RECORD) / 4;
@@ -476,6 +517,7 @@ package xcorr_model;
       longint magnitude;
       longint threshold;
       longint quotient;
+      bit exceeds;
       bit fire;
       if (w.restarts_statistics) begin
         mean[d] = 0;
@@ -485,7 +527,10 @@ package xcorr_model;
       delta = x - mean[d];
       magnitude = delta < 0 ? -delta : delta;
       threshold = mean[d] + ((longint'(threshold_k) * deviation[d]) >>> 4);
-      fire = w.enabled && (x > threshold);
+      exceeds = w.enabled && (x > threshold);
+      fire = exceeds && !w.masked[d];
+      if (exceeds && w.masked[d])
+        masked_exceeding[d]++;
       quotient = (x - threshold) >>> 8;
       if (quotient > 131071)
         quotient = 131071;
@@ -505,10 +550,21 @@ package xcorr_model;
       last_decision_cycle = cycle;
       if (fire) begin
         fires++;
+        direction_fires[d]++;
         last_fire_cycle = cycle;
         if (auto_freeze)
           freeze = 1'b1;
       end
+    endfunction
+
+    // whether decision d of window w will exceed its threshold, mask aside;
+    // known once the window's sums are formed and the previous decision of d
+    // has updated the statistics
+    function bit will_exceed(window_entry w, int d);
+      longint x = longint'(w.sum[d]) * 256;
+      longint m = w.restarts_statistics ? 0 : mean[d];
+      longint a = w.restarts_statistics ? 0 : deviation[d];
+      return w.issued && w.enabled && x > m + ((longint'(threshold_k) * a) >>> 4);
     endfunction
 
     // engine activity and table sets
@@ -645,6 +701,7 @@ package xcorr_model;
         REG_THRESHOLD_K: threshold_k = data[7:0];
         REG_AVG_SHIFT: avg_shift = data[3:0];
         REG_WARMUP: warmup = data[15:0];
+        REG_DIR_MASK: dir_mask = data[15:0];
         REG_STATUS: if (data[2]) table_refused = 1'b0;
         REG_FRAMING_ERRORS: framing_errors = '0;
         default: ;
@@ -675,6 +732,7 @@ package xcorr_model;
         REG_THRESHOLD_K: return {24'd0, threshold_k};
         REG_AVG_SHIFT: return {28'd0, avg_shift};
         REG_WARMUP: return {16'd0, warmup};
+        REG_DIR_MASK: return {16'd0, dir_mask};
         REG_STATUS: return status();
         REG_WINDOW_COUNT: return {16'd0, window_count};
         REG_LAST_WRITTEN: return {15'd0, last_valid, last_written};

@@ -9,6 +9,8 @@ module xcorr_tb;
   localparam int MAX_PRINTED = 40;
   localparam int SNAP_LEAD = 20;
   localparam int SNAP_DIRECT = 9;
+  localparam real EDGE_MARGIN = 0.05;
+  localparam int PORT_SETTLE = 6;
 
   typedef enum int {
     DATA_ZERO,
@@ -245,7 +247,9 @@ module xcorr_tb;
   bit measure_sustained = 1'b0;
   int latency_max = 0;
   int observed_excess [int][DIRECTIONS];
+  bit observed_fire [int][DIRECTIONS];
   int observed_count [int];
+  longint core_reset_cycle = -1000;
 
   // register access under way, as the model sees it
   bit watch_active = 1'b0;
@@ -277,12 +281,14 @@ module xcorr_tb;
       core_release_wait = 0;
     if (!rst_core_n && !test_mode) begin
       model.reset_step();
+      core_reset_cycle = model.cycle;
       core_release_wait = 3;
       lead_in = LEAD_IN;
       start_request = 1'b0;
       trg_checking = 1'b1;
     end else if (core_release_wait > 0) begin
       model.reset_step();
+      core_reset_cycle = model.cycle;
       core_release_wait--;
     end else begin
       model.step(smp_data, smp_win);
@@ -332,6 +338,7 @@ module xcorr_tb;
         latency_max = latency;
     end
     observed_excess[window][int'(trg_dir[3:0])] = int'($signed(trg_excess));
+    observed_fire[window][int'(trg_dir[3:0])] = trg_fire;
     if (!observed_count.exists(window))
       observed_count[window] = 0;
     observed_count[window]++;
@@ -354,9 +361,13 @@ module xcorr_tb;
 
   logic reset_sampled = 1'b0;
 
+  realtime port_reset_time = 0;
+
   always @(posedge clk_reg) begin
     req_sampled <= reg_req;
     reset_sampled <= !rst_reg_n && !test_mode;
+    if (!rst_reg_n)
+      port_reset_time = $realtime;
   end
 
   // the port resets at the first clk_reg edge after rst_reg_n falls
@@ -381,6 +392,59 @@ module xcorr_tb;
     ack_previous <= reg_ack;
   end
 
+  // A DIR_MASK write is loaded at C4, three core edges after C1, the first
+  // core edge after the clk_reg edge that raises the request. The port raises
+  // it at the first clk_reg edge that samples reg_req once the previous
+  // access has closed, so the model takes the write at that exact edge.
+  realtime core_edge_time = 0;
+  realtime core_edge_period = 13.333;
+  longint core_edge_index = 0;
+  realtime port_free_time = 0;
+  bit mask_raise_pending = 1'b0;
+  realtime mask_raise_time = 0;
+  bit [15:0] mask_write_value = '0;
+  longint mask_write_edge = -1;
+
+  function automatic realtime port_quiet_time();
+    realtime quiet = port_free_time;
+    if (port_reset_time > quiet)
+      quiet = port_reset_time;
+    return quiet + PORT_SETTLE * REG_PERIOD;
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_edge_period = $realtime - core_edge_time;
+    if (mask_raise_pending && $realtime > mask_raise_time) begin
+      mask_raise_pending = 1'b0;
+      mask_write_edge = -1;
+      if (rst_core_n && rst_reg_n && !test_mode && core_release_wait == 0 && model.cycle - core_reset_cycle >= 8 &&
+          mask_raise_time >= port_quiet_time() && $realtime - mask_raise_time >= EDGE_MARGIN &&
+          mask_raise_time - core_edge_time >= EDGE_MARGIN) begin
+        mask_write_edge = model.cycle + 4;
+        model.schedule_dir_mask(mask_write_edge, mask_write_value);
+      end
+    end
+    core_edge_time = $realtime;
+    core_edge_index = model.cycle + 1;
+  end
+
+  // the edge that would load a DIR_MASK write whose request rises at the
+  // clk_reg falling edge at request_time, or -1 if it can't be told
+  function automatic longint landing_edge(realtime request_time);
+    realtime raise = request_time + REG_PERIOD / 2.0;
+    real ahead = (raise - core_edge_time) / core_edge_period;
+    real fraction = ahead - $floor(ahead);
+    if (raise < port_quiet_time() || fraction * core_edge_period < EDGE_MARGIN ||
+        (1.0 - fraction) * core_edge_period < EDGE_MARGIN)
+      return -1;
+    return core_edge_index + longint'($floor(ahead)) + 1 + 3;
+  endfunction
+
+  function automatic realtime next_reg_fall();
+    real cycles = $floor(($realtime - reg_phase - REG_PERIOD / 2.0) / REG_PERIOD) + 1.0;
+    return reg_phase + REG_PERIOD / 2.0 + cycles * REG_PERIOD;
+  endfunction
+
   // register access
   bit [15:0] uncertain_address = '0;
   bit [31:0] uncertain_data = '0;
@@ -403,6 +467,8 @@ module xcorr_tb;
         return old != data && model.last_start_cycle >= since;
       REG_THRESHOLD_K, REG_AVG_SHIFT, REG_WARMUP:
         return old != data && (model.records_pending() || model.last_decision_cycle >= since);
+      REG_DIR_MASK:
+        return old[15:0] != data[15:0] && (model.records_pending() || model.last_decision_cycle >= since);
       default:
         return 1'b0;
     endcase
@@ -431,6 +497,11 @@ module xcorr_tb;
       watch_unknown = 1'b0;
       watch_active = 1'b1;
       watch_add();
+    end else if (address == REG_DIR_MASK) begin
+      mask_write_value = data[15:0];
+      mask_raise_time = requested + REG_PERIOD / 2.0;
+      mask_write_edge = -1;
+      mask_raise_pending = 1'b1;
     end else if (is_table_address(address)) begin
       table_pending_address = address;
       table_first = model.table_outcome(address);
@@ -458,6 +529,8 @@ module xcorr_tb;
     end
 
     reg_req = 1'b0;
+    port_free_time = $realtime;
+    mask_raise_pending = 1'b0;
     reg_we = random32() % 2 == 1;
     reg_addr = 16'(random32());
     reg_wdata = random32();
@@ -515,7 +588,13 @@ module xcorr_tb;
         check(table_release >= 0 && table_release <= model.cycle,
               $sformatf("held table write 0x%04x acknowledged before set %0d left use", address, address[7:6]));
       apply_write(address, data, table_first);
+    end else if (address == REG_DIR_MASK && mask_write_edge >= 0 && model.mask_loaded_cycle == mask_write_edge) begin
+      check(model.cycle > mask_write_edge, $sformatf("DIR_MASK write loaded at core edge %0d acknowledged before it",
+                                                     mask_write_edge));
+      apply_write(address, data, TABLE_WRITTEN);
     end else begin
+      if (address == REG_DIR_MASK)
+        mask_write_edge = -1;
       if (sensitive_write(address, data, since))
         fail($sformatf("bench: write 0x%04x overlapped a window start or a decision", address));
       apply_write(address, data, TABLE_WRITTEN);
@@ -1635,6 +1714,322 @@ module xcorr_tb;
     check_control();
   endtask
 
+  // DIR_MASK writes wait until the port has settled and the request stays
+  // clear of a core edge, so the model knows the edge that loads them
+  task automatic mask_write(input bit [15:0] value);
+    while (landing_edge(next_reg_fall()) < 0)
+      @(negedge clk_reg);
+    reg_write(REG_DIR_MASK, {16'd0, value});
+    check(mask_write_edge >= 0, "bench: a DIR_MASK write was not taken at a known edge");
+  endtask
+
+  function automatic int count_of(int counts [DIRECTIONS], bit [15:0] directions);
+    int total = 0;
+    for (int d = 0; d < DIRECTIONS; d++)
+      if (directions[d])
+        total += counts[d];
+    return total;
+  endfunction
+
+  // windows run until every direction of the mask has exceeded while masked
+  // and every other one has fired, or until the limit
+  task automatic wait_mask_seen(input bit [15:0] value, input int limit);
+    int masked [DIRECTIONS] = model.masked_exceeding;
+    int fired [DIRECTIONS] = model.direction_fires;
+    int last = int'(model.window_count) + limit;
+    bit seen;
+    do begin
+      @(core_stepped);
+      seen = 1'b1;
+      for (int d = 0; d < DIRECTIONS; d++)
+        if (value[d] ? model.masked_exceeding[d] == masked[d] : model.direction_fires[d] == fired[d])
+          seen = 1'b0;
+    end while (!seen && int'(model.window_count) < last);
+  endtask
+
+  // Directions d and d + 8 of set 1 share their lag paths, so they see the
+  // same sums. Their excess must stay equal whichever of them is masked.
+  task automatic mask_twins();
+    bit [31:0] entry;
+    int compared = 0;
+    int masked [DIRECTIONS];
+    int fired [DIRECTIONS];
+    bit [15:0] value;
+
+    for (int d = 0; d < DIRECTIONS / 2; d++)
+      for (int f = 0; f < PHASES; f++) begin
+        entry = random_entry(1'b0);
+        reg_write(table_address(1, d, f), entry);
+        reg_write(table_address(1, d + DIRECTIONS / 2, f), entry);
+      end
+    reg_write(REG_SET, 32'h1);
+    reg_write(REG_THRESHOLD_K, 32'h0);
+    masked = model.masked_exceeding;
+    fired = model.direction_fires;
+    mask_write(16'h00FF);
+    observed_excess.delete();
+    observed_fire.delete();
+    observed_count.delete();
+    reg_write(REG_CTRL, 32'h1);
+    start_windows();
+    wait_mask_seen(16'h00FF, 16);
+    mask_write(16'hFF00);
+    wait_mask_seen(16'hFF00, 16);
+    value = 16'(random32());
+    mask_write(value);
+    wait_windows(int'(model.window_count) + 2);
+    mask_write(~value);
+    wait_windows(int'(model.window_count) + 2);
+    mask_write(16'h0000);
+    wait_windows(int'(model.window_count) + 1);
+    stop_windows();
+
+    foreach (observed_count[window]) begin
+      if (observed_count[window] != DIRECTIONS)
+        continue;
+      for (int d = 0; d < DIRECTIONS / 2; d++) begin
+        check(observed_excess[window][d] == observed_excess[window][d + DIRECTIONS / 2],
+              $sformatf("window %0d: excess %0d in direction %0d, %0d in its twin %0d", window,
+                        observed_excess[window][d], d, observed_excess[window][d + DIRECTIONS / 2],
+                        d + DIRECTIONS / 2));
+        compared++;
+      end
+    end
+    check(compared >= 8 * (DIRECTIONS / 2), $sformatf("bench: only %0d twin decisions compared", compared));
+
+    for (int d = 0; d < DIRECTIONS; d++)
+      check(model.masked_exceeding[d] > masked[d] && model.direction_fires[d] > fired[d],
+            $sformatf("bench: direction %0d was not both masked and fired over its threshold", d));
+    $display("twin directions: %0d decisions compared, %0d exceeding decisions masked",
+             compared, count_of(model.masked_exceeding, 16'hFFFF) - count_of(masked, 16'hFFFF));
+  endtask
+
+  // a decision of the window in its pass that the given write would meet at
+  // stage 4 + offset, one that exceeds and whose bit the write changes
+  function automatic bit find_landing(int offset, bit set_bit, output int number, output int direction,
+                                      output int slot, output longint landing);
+    window_entry w;
+    longint relative;
+    longint pass;
+    longint stage;
+    realtime fall = next_reg_fall();
+    foreach (model.windows[i]) begin
+      w = model.windows[i];
+      relative = model.cycle - w.last_cycle;
+      if (!w.closed || !w.issued || relative < PASS_START + 12 || relative > PASS_START + PASS_CYCLES)
+        continue;
+      pass = w.last_cycle + PASS_START;
+      for (int j = 0; j < 3; j++) begin
+        landing = landing_edge(fall + j * REG_PERIOD);
+        stage = landing - offset;
+        if (landing < 0 || stage - pass - 14 < 0 || (stage - pass - 14) % 4 != 0 || stage <= model.cycle + 1)
+          continue;
+        direction = int'(stage - pass - 14) / 4;
+        if (direction >= DIRECTIONS || model.dir_mask[direction] == set_bit || !model.will_exceed(w, direction))
+          continue;
+        number = int'(w.number);
+        slot = j;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a write loaded one edge before, at and after the stage that reads it
+  task automatic mask_landing(int offset, bit set_bit);
+    int number;
+    int direction;
+    int slot;
+    longint landing;
+    longint record;
+    int waited = 0;
+    bit expected;
+    logic seen;
+    bit [15:0] value;
+    string when;
+    string change;
+
+    while (!find_landing(offset, set_bit, number, direction, slot, landing)) begin
+      @(core_stepped);
+      waited++;
+      if (waited > 40 * WINDOW) begin
+        fail("bench: no decision to meet with a DIR_MASK write");
+        return;
+      end
+    end
+    value = model.dir_mask;
+    value[direction] = set_bit;
+    record = landing - offset + 1;
+    repeat (slot) @(negedge clk_reg);
+    reg_write(REG_DIR_MASK, {16'd0, value});
+    check(mask_write_edge == landing, $sformatf("bench: DIR_MASK write planned for core edge %0d was taken at %0d",
+                                             landing, mask_write_edge));
+    while (model.cycle < record)
+      @(core_stepped);
+    expected = set_bit ? offset >= 0 : offset < 0;
+    seen = observed_fire.exists(number) ? observed_fire[number][direction] : 1'bx;
+    if (offset < 0)
+      when = "one edge before";
+    else if (offset == 0)
+      when = "at";
+    else
+      when = "one edge after";
+    if (set_bit)
+      change = "set";
+    else
+      change = "cleared";
+    check(seen === expected, $sformatf("DIR_MASK bit %0d %s %s stage 4: window %0d fire %0b, expected %0b",
+                                       direction, change, when, number, seen, expected));
+    $display("DIR_MASK bit %0d %s %s stage 4 (core edge %0d): window %0d fire %0b", direction, change, when, landing,
+             number, seen);
+  endtask
+
+  // AUTO_FREEZE with the only exceeding direction masked, then unmasked. In
+  // set 2 every other direction reads lag index 15, which adds zero, so only
+  // the source's direction can exceed its threshold. AVG_SHIFT 0 lets the
+  // statistics forget a source within two windows.
+  task automatic mask_freeze();
+    int direction = random_range(0, DIRECTIONS - 1);
+    int first;
+    int masked;
+
+    for (int d = 0; d < DIRECTIONS; d++)
+      for (int f = 0; f < PHASES; f++)
+        reg_write(table_address(2, d, f), d == direction ? path_entry(d, f) : 32'hFFFFFFFF);
+    reg_write(REG_SET, 32'h2);
+    reg_write(REG_THRESHOLD_K, 32'hA0);
+    reg_write(REG_AVG_SHIFT, 32'h0);
+    reg_write(REG_WARMUP, 32'h3);
+    mask_write(16'(1 << direction));
+    first = int'(model.window_count);
+    add_source(first + 6, direction, 6);
+    masked = model.masked_exceeding[direction];
+    reg_write(REG_CTRL, 32'h5);
+    start_windows();
+    wait_windows(first + 11);
+    check(model.masked_exceeding[direction] > masked,
+          $sformatf("bench: masked direction %0d never exceeded its threshold", direction));
+    reg_check(REG_CTRL);
+    reg_check(REG_STATUS);
+
+    // the same source unmasked freezes
+    mask_write(16'h0000);
+    add_source(int'(model.window_count) + 1, direction, 6);
+    wait_freeze(6);
+    check(model.out_dir == {2'd2, 4'(direction)}, $sformatf("auto-freeze by 0x%02x, the source is in direction %0d",
+                                                            model.out_dir, direction));
+    wait_frozen();
+    reg_check(REG_LAST_WRITTEN);
+
+    // while frozen the write changes neither FREEZE nor FROZEN, and acts after the release
+    mask_write(16'(1 << direction));
+    reg_check(REG_CTRL);
+    reg_check(REG_STATUS);
+    reg_check(REG_DIR_MASK);
+    masked = model.masked_exceeding[direction];
+    config_write(REG_CTRL, 32'h5);
+    first = int'(model.window_count);
+    add_source(first + 3, direction, 6);
+    add_source(first + 5, direction, 6);
+    wait_windows(first + 7);
+    stop_windows();
+    check(model.masked_exceeding[direction] > masked,
+          $sformatf("bench: masked direction %0d did not exceed after the release", direction));
+    reg_check(REG_CTRL);
+    reg_check(REG_STATUS);
+  endtask
+
+  // each reset alone, with a mask set and windows running
+  task automatic mask_resets();
+    bit [15:0] value = 16'(random32()) | 16'h0101;
+    bit [31:0] rdata;
+    bit done;
+    int masked;
+    int fired;
+
+    config_write(REG_SET, 32'h0);
+    reg_write(REG_THRESHOLD_K, 32'h0);
+    reg_write(REG_WARMUP, 32'h0);
+    mask_write(value);
+    reg_write(REG_CTRL, 32'h1);
+    start_windows();
+    wait_windows(int'(model.window_count) + 2);
+
+    // rst_reg_n alone, in a DIR_MASK read, leaves the mask
+    fork
+      reg_access(1'b0, REG_DIR_MASK, '0, rdata, done);
+      begin
+        #(real'(random_range(10, 60)));
+        reg_reset(2);
+      end
+    join
+    reg_check(REG_DIR_MASK);
+    reg_check(REG_CTRL);
+    masked = count_of(model.masked_exceeding, value);
+    wait_windows(int'(model.window_count) + 3);
+    check(count_of(model.masked_exceeding, value) > masked, "bench: no masked decision exceeded after rst_reg_n");
+
+    // rst_core_n alone, in a DIR_MASK read, clears it
+    wait_index(random_range(10, 50));
+    fork
+      reg_check(REG_DIR_MASK);
+      begin
+        wait_core(random_range(2, 10));
+        core_reset_at(3);
+      end
+    join
+    reg_check(REG_DIR_MASK);
+    check_control();
+
+    // the directions that were masked fire again
+    fired = count_of(model.direction_fires, value);
+    reg_write(REG_THRESHOLD_K, 32'h0);
+    reg_write(REG_WARMUP, 32'h0);
+    reg_write(REG_DELAY, matched_delays());
+    reg_write(REG_CTRL, 32'h1);
+    start_windows();
+    wait_windows(4);
+    stop_windows();
+    check(count_of(model.direction_fires, value) > fired, "bench: no direction fired after rst_core_n cleared the mask");
+    reg_check(REG_DIR_MASK);
+  endtask
+
+  task automatic test_dir_mask();
+    begin_run();
+    load_paths(0);
+    reg_write(REG_DELAY, matched_delays());
+    reg_write(REG_WARMUP, 32'h1);
+    reg_write(REG_AVG_SHIFT, 32'h2);
+    data_mode = DATA_NOISE;
+    noise_level = 3;
+    for (int w = 2; w < 14; w += 3)
+      add_source(w, random_range(0, DIRECTIONS - 1), 4);
+
+    // read-back, upper bits zero
+    reg_write(REG_DIR_MASK, 32'hFFFFFFFF);
+    reg_check(REG_DIR_MASK);
+    reg_write(REG_DIR_MASK, random32());
+    reg_check(REG_DIR_MASK);
+
+    mask_twins();
+
+    // set 0, each bit change one edge before, at and after stage 4
+    config_write(REG_SET, 32'h0);
+    mask_write(16'h0000);
+    reg_write(REG_CTRL, 32'h1);
+    start_windows();
+    wait_windows(int'(model.window_count) + 2);
+    for (int offset = -1; offset <= 1; offset++)
+      mask_landing(offset, 1'b1);
+    mask_write(16'hFFFF);
+    for (int offset = -1; offset <= 1; offset++)
+      mask_landing(offset, 1'b0);
+    stop_windows();
+
+    mask_freeze();
+    mask_resets();
+  endtask
+
   initial begin
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hD1B54A32D192ED03);
     void'(random32());
@@ -1657,6 +2052,7 @@ module xcorr_tb;
       "registers": test_registers();
       "tracker": test_tracker();
       "modes": test_modes();
+      "dir_mask": test_dir_mask();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -12,27 +12,37 @@ macros.
 
 ![Routed top level](runs/xcorr_top_final.png)
 
-Both levels are signed off: `make signoff THREADS=8`, run in one go from an
-empty build in a clean checkout, gives SIGNOFF PASS for the partition
-`xcorr_corr` and for the top `xcorr_top`, in both modes (func and shift)
-at ss, tt and ff, and every own script passes (flat timing, scan shift,
-X-check, register depth, bank registers, scan hops, layout and clock
-figures). It did so at commit 31f677a (4,273 s) and again at commit
-7806637 (5,446 s, on a new machine), whose changes after 31f677a are
-records only; both runs gave the same layout and the same figures.
-`signoff/pending` is empty. The top was
-closed by repair rounds on the routed top that split long resistive
-routes, give over-limit clock nets a second driver or a buffer, hold
-registers at ports near their mean clock arrival, and repeat from fresh
-extraction until a round finds nothing to repair
-(runs/xcorr_top_closure.rst, Repair rounds until clean). Release 1.0 is
-that layout (see Hand-off views). Release 1.1, the DIR_MASK register
-made as an ECO on it, is signed off too (Release 1.1 below).
+Releases 1.0 and 1.1 are signed off; release 1.2, a new top layout from
+placement on with a designed clock structure, is being built on main and
+is not signed off (Release 1.2 below). Since release 1.1, main holds its
+function in `rtl/`, `tb/` and `doc/` (the DIR_MASK register, 0x07), and
+`make signoff` builds one top, the one of release 1.2.
+
+| Release | Commit | Command | Verdict |
+| --- | --- | --- | --- |
+| 1.0 | 7806637 | `make signoff THREADS=8` in a clean checkout with an empty build, in one go (5,446 s); then `signoff run signoff/xcorr_corr.toml --release` and `signoff run signoff/xcorr_top.toml --release`, one after the other | SIGNOFF PASS for `xcorr_corr` and `xcorr_top`; both `--release` runs SIGNOFF PASS (runs/release.rst) |
+| 1.1 | 7ca8f4d (layout of 8f80d99; later commits change records and comments) | in a clean checkout with an empty build, `make final-corr final-top THREADS=8` at fb512e1, then `make signoff THREADS=8` at 8f80d99 (3,894 s); then `signoff run signoff/xcorr_top_eco.toml --release` | SIGNOFF PASS for `xcorr_corr`, `xcorr_top` (1.0) and `xcorr_top-dirmask` (1.1); `--release` SIGNOFF PASS (runs/release.rst, runs/eco_dir_mask.rst) |
+| 1.2 | not made | `make signoff THREADS=8` in one go from a clean checkout with an empty build, then `signoff run signoff/xcorr_top.toml --release` and `make handoff` | not signed off |
+
+Release 1.0 or 1.1 rebuilt today from its own commit fails the sign-off
+command's `lock` check alone: the locked bench is release 1.1's bench
+(`tb/` with the DIR_MASK change), which neither commit holds in `tb/`
+(release 1.1 kept its bench change in a patch). Every other check of
+those commits is as recorded.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit b5cbdc4, the last change to `rtl/`. Later RTL
-changes need a reason from a report, a review or a failing test. The outline
+The RTL was frozen at commit b5cbdc4. Later RTL changes need a reason
+from a report, a review or a failing test. One change came after the
+freeze: the DIR_MASK register of release 1.1 (direction fire mask at
+0x07, read at tracker stage 4), which release 1.1 carried as a patch
+on a copy of `rtl/`, `tb/` and `doc/` and built as an ECO on release
+1.0's layout. The patch is folded into `rtl/`, `tb/` and `doc/` since
+its bench became the locked bench of the specification, so that main's
+RTL, bench and specification are release 1.1's function; the
+specification still marks DIR_MASK as from release 1.1. On the folded
+RTL the bench (14 runs, `test=dir_mask` among them), coverage and
+mutants pass (runs/bench.rst). The outline
 is fixed with it: an L whose vertices are (0, 0), (2452, 0), (2452, 1226),
 (1226, 1226), (1226, 2452) and (0, 2452) in um, with a die area of
 4,509,456 um2 (4.51 mm2). The partition is 567.64 x 707.20 um, set at 50%
@@ -109,7 +119,8 @@ smaller case, and that input is not kept in CI.
 | SPEF per corner, both levels | `spef/xcorr_{top,corr}_{slow,typical,fast}.spef` | read back, no loaded driver without parasitics |
 | integrator SDC by mode and corner | `sdc/xcorr_top.{func,shift}.{slow,typical,fast}.sdc` | read with the hand-off views alone, port slacks against sign-off's |
 | partition LEF, Liberty and port budgets | `partition/` | |
-| pin order | `pin_order.csv`, committed as `doc/pin_order.csv` | |
+| pin order | `pin_order.csv` | equal to the committed `doc/pin_order.csv` (`same_view.py`) |
+| top LEF against release 1.1's | `lef/xcorr_top.lef` | equal to the committed `doc/xcorr_top_1.1.lef`, release 1.1's LEF (`same_view.py`) |
 
 `make handoff` built every view, with every check passing, in the clean
 checkouts of the 31f677a and 7806637 sign-off runs, after `make signoff`;
@@ -133,13 +144,15 @@ metal fill, and the block's DRC did not check density.
 
 Release 1.1 is release 1.0 plus the direction fire mask DIR_MASK
 (register 0x07), made as an ECO on release 1.0's routed top: the RTL,
-specification, model and bench change is `eco/dir_mask.patch`, the
+specification, model and bench change was `eco/dir_mask.patch`, the
 layout change `eco/dir_mask.tcl` followed by the frozen flow's repair
 rounds (`make eco-layout`, `make eco-final`), and its sign-off
 configuration `signoff/xcorr_top_eco.toml` (name `xcorr_top-dirmask`,
 with the top's locked limits, a `[frozen]` table on release 1.0's
-database and goals on the cells added and nets rerouted). Release 1.0
-stays as it is and `make final-top` still builds it.
+database and goals on the cells added and nets rerouted). These files
+and targets are at commit 7ca8f4d; main no longer has them, since the
+patch is folded into `rtl/`, `tb/` and `doc/` and `make signoff` builds
+release 1.2.
 
 **Release 1.1 is signed off.** It is the layout that `make signoff`
 builds at commit 8f80d99: in a clean checkout whose build began empty
@@ -160,8 +173,9 @@ partitions, every bank stage positive (worst +2.908 ns, estimate); scan
 chain 4 at 3,995 registers. Equivalence is against the patched RTL's
 netlist and the RTL comparison against the patched RTL; ports, pins, pin
 order, outline and the place of every release 1.0 cell are unchanged
-(frozen check). `make handoff` builds its views into `build/handoff-1.1/`
-and checks its pin order and LEF equal to release 1.0's. The bench,
+(frozen check). `make handoff` at that commit builds its views into
+`build/handoff-1.1/` and checks its pin order and LEF equal to release
+1.0's. The bench,
 coverage and mutants of the patched RTL pass, with the new run
 `test=dir_mask` (runs/bench.rst). The record, with the nine layout runs
 before this one and why each failed, is runs/eco_dir_mask.rst. Commit
@@ -183,11 +197,11 @@ Verilog, Yosys with the slang front end, OpenROAD and OpenROAD-flow-scripts
     .ci/run
 
 which runs, in two parallel phases within 15 threads, the bench, coverage
-and mutants of the partition, of release 1.0's top and of release 1.1's
-patched RTL, the four-state check of both RTL trees, the partition through
-global placement with the flow's guards and its early sign-off, the top's
-and the patched RTL's synthesis with their early sign-off, the
-register-depth and bank-register checks, and each own check on a bad input.
+and mutants of the partition and of the top, the four-state check of the
+RTL, the partition through global placement with the flow's guards and
+its early sign-off, the top's synthesis with its early sign-off, the
+register-depth and bank-register checks, and each own check on a bad
+input.
 CI writes the partition's timing views from its placed database
 (`make abstract-corr-placed`, placement-estimated parasitics), since the
 top's synthesis and the early sign-off read only its ports and rough
@@ -198,11 +212,9 @@ make:
 
     make final-corr      # partition to GDS
     make abstract-corr   # its LEF and one Liberty view per corner
-    make final-top       # release 1.0's top to GDS, with repair rounds on the routed top
-    make eco-synth       # release 1.1's patched RTL through the top's synthesis
-    make eco-layout      # release 1.1: the DIR_MASK ECO on release 1.0's routed top
-    make signoff         # both levels of 1.0 and the ECO, the sign-off command and the own scripts
-    make handoff         # integrator views of 1.0 and 1.1 (after make signoff)
+    make final-top       # the top to GDS, with repair rounds on the routed top
+    make signoff         # both levels, the sign-off command and the own scripts
+    make handoff         # integrator views (after make signoff), pin order and LEF against release 1.1's
     make handoff-test    # each hand-off check on its bad input
     make pictures        # labelled pictures of the routed levels for runs/
 
