@@ -130,7 +130,8 @@ place-top: floorplan-top
 
 cts-top: place-top
 	$(STAGE) $(TOP)/cts.stamp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW) \
-	  flow/xcorr_top/clock_prepare.tcl flow/xcorr_top/clock.tcl flow/lib/padding.tcl -- \
+	  flow/xcorr_top/clock_prepare.tcl flow/xcorr_top/clock.tcl flow/xcorr_top/clock_balance.tcl \
+	  flow/xcorr_top/scan_leaves.tcl flow/lib/scan.tcl flow/lib/padding.tcl -- \
 	  $(TOP_ORFS) do-cts
 
 route-top: cts-top
@@ -246,6 +247,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory flat-timing-test" \
   "$(MAKE) --no-print-directory layout-figures" \
+  "$(MAKE) --no-print-directory clock-tree" \
   "scripts/xcheck.sh" \
   "scripts/register_depth.py $(TOP_RESULTS)/1_synth.v" \
   "scripts/register_depth.py $(TOP_RESULTS)/6_final.v" \

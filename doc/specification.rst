@@ -497,7 +497,116 @@ One ``clk_core`` tree starts at the west pin. The partitions' clock pins are
 sinks that the top's tree reaches early by the partition's own insertion
 delay, and the SRAM clock pins hang on the register tree beside each macro
 rather than on a separate macro tree. ``clk_reg`` has a small tree at the
-south edge.
+south edge. From release 1.2 the top's ``clk_core`` tree is built to the
+structure below; releases 1.0 and 1.1 left it to the tree builder, which
+copied gates by place and balanced gated branches coarsely (1.82 ns of
+spread at ss).
+
+Figures that set the targets, at ss (release 1.1, routed, the project's
+clock figures):
+
+=========================================  ===================================
+Figure                                     Value
+=========================================  ===================================
+top registers on ``clk_core``              3,995 (2,436 free, 1,559 behind
+                                           clock gates), 88 on ``clk_reg``
+clock gates (``xcorr_clkgate``)            40, driving 8 to 74 registers each:
+                                           16 tracker statistics gates of 52,
+                                           the tracker's stage-1 gate of 74,
+                                           7 bank snapshot gates of 32, and 16
+                                           others of 8 to 49
+partition's own insertion delay            2.26 ns mean (2.16 to 2.39), the
+                                           same netlist and SPEF in all four
+partition clock pins                       one a partition, on the edge that
+                                           faces the top logic
+SRAM clock pins                            16 (``clk0`` and ``clk1`` of 8
+                                           macros)
+=========================================  ===================================
+
+Structure of the ``clk_core`` tree:
+
+1. Root. The port drives one ``clkbuf_16`` beside the pin. Its loads are
+   the first stage of the partition trunks and the roots of the register
+   tree that the tree builder makes (one for the registers, one for the
+   clock gates).
+2. Register tree. The tree builder builds it for the free registers and
+   the clock gates, from ``clkbuf_16`` and ``clkbuf_8``, with leaves of at
+   most 30 registers within 150 um and no dummy loads. Registers in the
+   legs (bank address pipes, input distribution) are sinks of the same
+   tree. A ``clkbuf_8`` whose net spans over 200 um becomes a ``clkbuf_16``.
+3. Clock gates. One gate an enable, no copies. The tree builder builds
+   each gated net's own tree below its gate.
+4. Levelling. A unit is a gate with every register below it, or a leaf
+   buffer that drives only registers and has no gate above it. The
+   registers of one unit arrive within a few ps, so the spread lies
+   between units, and each unit is brought into a window at ss. A late
+   unit moves its clock input up to the ancestor net, with its driver
+   within 400 um, that brings it nearest the target (the free registers'
+   median); a round of moves that makes the latest unit later is undone,
+   since a move loads the net it joins. Units more than 0.45 ns below the
+   latest then get one ``clkbuf_2`` in front of them a round, and a unit
+   pushed past the latest loses it again. Gated units aim 0.1 ns early,
+   because their data comes mostly from free registers and an early
+   capture is safe for hold there. Buffers left without a load are
+   removed.
+5. Partition trunks. Each partition's clock pin is reached from the root
+   by ``clkbuf_16`` stages at most 800 um apart through the floorplan's
+   channels: to the west leg by (600, 1100) and (600, 1700), to the south
+   leg by (600, 1100), (1250, 950) and (1575, 740) um. At ss a stage of
+   ``clkbuf_16`` with 400 um of wire takes about 0.4 ns, so fewer, longer
+   stages reach the far pins sooner. A pin's target is the middle of the
+   top registers' arrivals less the partition's own insertion delay
+   (2.26 ns). When the farthest pin cannot come that early, the register
+   tree's roots are delayed by ``clkbuf_16`` stages until it can; then each
+   pin that is early gets ``clkbuf_2`` stages in front of it.
+6. SRAM clock pins. Each gets a leaf buffer of its own beside the pin, fed
+   from the parent net of the nearest free register leaf, so that the
+   macro is clocked with the registers beside it.
+7. Port registers. They are sinks of the tree like any register. No delay
+   cell stands on any register's clock pin. The layout's repair rounds
+   report every port register more than 0.3 ns from the mean at ss, and
+   sign-off checks the port skew limit.
+8. ``clk_reg``. Its 88 registers at the south edge keep the tree builder's
+   small tree behind their own root buffer, on scan chain 5 of their own.
+9. Scan chain 4 by leaf. Once the tree is built, chain 4 is stitched
+   again so that the registers of one clock leaf follow each other, in
+   the order placement gave them, and the leaves follow the mean place of
+   their registers in the chain. A hop inside a leaf has no skew and a
+   clock path common up to the leaf, so only the hops between leaves can
+   need hold cells.
+
+Targets at ss, judged after the tree is built (placement parasitics) and
+on the routed top (extracted):
+
+=========================================  ===================================
+Figure                                     Target
+=========================================  ===================================
+top registers' ``clk_core`` arrival        spread at most 0.6 ns
+partition clock pins                       middle of the top registers less
+                                           2.26 ns, within 0.25 ns
+flat spread, top and partition registers   at most 0.8 ns (the deciding check)
+port registers                             within 0.3 ns of their mean
+SRAM clock pins                            within 0.3 ns of the mean of the
+                                           registers beside their macro
+clock buffers, inverters and delay         at most 500
+buffers of the ``clk_core`` tree
+cells added for hold (repair, scan)        at most 200
+delay cells on register clock pins         none
+=========================================  ===================================
+
+The insertion delay is set by the partitions: the farthest trunk (four
+stages, about 2.9 ns at ss) and the partition's own 2.26 ns put the top
+registers' middle near 5.2 ns at ss in the first levelled tree, against a
+mean of 6.19 ns in release 1.1. The block's insertion delay at ss and ff
+goes into the integration notes with the release.
+
+Hold between a free and a gated register at ff: the spread at ff is about
+half that at ss, and with 5% derates on a clock path that splits at the
+root, a hop from a free register into a gated one can need up to about
+0.45 ns. Such paths are left to the flow's hold repair (0.06 ns margin) and
+counted against the 200 hold cells; the scan script puts no delay cells
+of its own on hops, and chain 4 keeps its hops inside leaves where it can
+(item 9).
 
 Size of the partition
 ---------------------

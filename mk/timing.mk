@@ -60,8 +60,9 @@ layout-figures: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)
 	test -z "$$failed" || { echo "layout figures failed:$$failed"; exit 1; }
 
 # Each script must stop on a bad input: a partition SPEF that holds only
-# the clock port's net, a clock defined on a data port, and the partition's
-# database given as the top's.
+# the clock port's net, a clock defined on a data port, the partition's
+# database given as the top's, and a partition SPEF whose clock nets are
+# twenty times too heavy (flat spread bound).
 FLAT_TEST := $(FLAT)/test
 flat-timing-test: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)
 	mkdir -p $(FLAT_TEST)
@@ -72,4 +73,28 @@ flat-timing-test: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)
 	! env TOP_ODB=$(FLAT_PARTITION_ODB) PARTITION_ODB=$(FLAT_PARTITION_ODB) REPORT=$(FLAT_TEST)/utilization.rpt \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/layout_figures.tcl > $(FLAT_TEST)/utilization.log 2>&1
 	grep -q "LAYOUT FAIL the top holds 0 partitions, not four" $(FLAT_TEST)/utilization.log
+	awk -f tests/cases/flat_partition_slow_clock.awk $(FLAT_PARTITION_SPEF) $(FLAT_PARTITION_SPEF) > $(FLAT_TEST)/slow_clock.spef
+	! $(call flat_sta,func,ss,scripts/clock_figures.tcl,$(FLAT_TEST)/spread.rpt,,$(FLAT_TEST)/slow_clock.spef)
+	grep "bound:" $(FLAT_TEST)/spread.log
+	grep -q "bound: flat spread, top and partition registers .*: FAIL" $(FLAT_TEST)/spread.log
 	@echo "flat timing, clock and layout figures stop on their bad inputs as they must"
+
+# clock structure bounds of the top: on the routed top with its SPEF, and
+# after the tree with placement parasitics
+CLOCK_TREE_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(KIT)/$(SRAM).lib $(CORR)/abstract/xcorr_corr_slow.lib
+.PHONY: clock-tree clock-tree-cts
+clock-tree:
+	mkdir -p $(FLAT_OUT)
+	env ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC=constraints/xcorr_top.func.sdc \
+	  LIBS="$(CLOCK_TREE_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd BOUNDS=1 REPORT=$(FLAT_OUT)/clock_tree.rpt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_tree.tcl > $(FLAT_OUT)/clock_tree.log 2>&1 || \
+	  { sed -n '/^bounds/,$$p' $(FLAT_OUT)/clock_tree.log; tail -3 $(FLAT_OUT)/clock_tree.log; exit 1; }
+	sed -n '/^bounds/,$$p' $(FLAT_OUT)/clock_tree.log
+
+clock-tree-cts:
+	mkdir -p $(TOP)/clock
+	env ODB=$(TOP_RESULTS)/4_cts.odb SDC=constraints/xcorr_top.func.sdc \
+	  LIBS="$(CLOCK_TREE_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd BOUNDS=1 REPORT=$(TOP)/clock/clock_tree.rpt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_tree.tcl > $(TOP)/clock/clock_tree.log 2>&1; \
+	cat $(TOP)/clock/clock_tree.rpt

@@ -111,6 +111,22 @@ if {[dict size $srams]} {
   row "clk_core, SRAM clock pins, ESTIMATE" [dict values $srams]
 }
 
+# bounds of the clock structure at ss
+proc spread {times} {
+  expr {[sta::time_sta_ui [tcl::mathfunc::max {*}$times]] - [sta::time_sta_ui [tcl::mathfunc::min {*}$times]]}
+}
+set bounds_missed 0
+foreach {label times limit} [list \
+    "top's own registers, clk_core arrival spread" [dict get $levels top] 0.6 \
+    "flat spread, top and partition registers" [dict values $registers] 0.8] {
+  set value [spread $times]
+  set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr bounds_missed
+  }
+  out [format "  bound: %-46s %6.3f ns, at most %.1f ns: %s" $label $value $limit $verdict]
+}
+
 # clk_reg at the top
 lassign [sinks clk_reg] reg_registers
 if {![dict size $reg_registers]} {
@@ -181,3 +197,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 close $report
+if {$bounds_missed} {
+  puts "FLAT FAIL $bounds_missed clock spread bounds missed"
+  exit 1
+}

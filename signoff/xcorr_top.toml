@@ -78,3 +78,23 @@ input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
+
+# Goals of release 1.2. Power: release 1.1's 195.50 mW on the sustained
+# workload less half of what its clock network (16.81 mW) and hold cells
+# (0.18 mW) drew there (runs/xcorr_top_clock.rst, Power by group). Cell
+# area and margins: no worse than release 1.1's.
+[[goal]]
+figure = "power_mw"
+max = 187.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 331550
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.25
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05

@@ -102,12 +102,8 @@ global_route -start_incremental
 
 # Registers at ports: a register whose D pin an input port reaches, or
 # whose output reaches an output port, through buffers and inverters only.
-# One clocked behind a clock gate whose branch the tree left short arrives
-# early: on the routed top the end of scan chain 4 (driving scan_out[4])
-# came 0.98 ns before the mean of the registers at ports at ss, against
-# sign-off's 0.5. Such a register gets delay cells on its own clock pin,
-# one at a time, until it lies within eco_port_skew of the mean at the slow
-# corner; the timing repair below then sees the new clock.
+# Their clock arrival is reported against the mean at ss. The tree keeps
+# them within the port skew limit, so no cell is put on a clock pin here.
 proc eco_register {inst} {
   set master [$inst getMaster]
   expr {[$master findMTerm CLK] ne "NULL" && ([$master findMTerm Q] ne "NULL" || [$master findMTerm Q_N] ne "NULL")}
@@ -166,7 +162,6 @@ dict for {name inst} $port_registers {
     dict lappend arrivals [lindex $arrival 0] [list [lindex $arrival 1] $inst]
   }
 }
-set delayed 0
 dict for {clock list} $arrivals {
   set sum 0.0
   foreach item $list {
@@ -176,22 +171,11 @@ dict for {clock list} $arrivals {
   puts "eco: $clock, [llength $list] registers at ports, mean arrival [format %.3f $mean] ns at the slow corner"
   foreach item $list {
     lassign $item arrival inst
-    set cells 0
-    while {$arrival < $mean - $eco_port_skew && $cells < 3} {
-      insert_buffer -load_pins [lindex [eco_clock_arrival $inst] 2] -buffer_cell $eco_clock_delay_cell \
-        -buffer_name eco_clock_delay -net_name eco_clock_delay_net
-      incr cells
-      set arrival [lindex [eco_clock_arrival $inst] 1]
-    }
-    if {$cells} {
-      puts "eco: [$inst getName] at [format %.3f [lindex $item 0]] ns, $cells $eco_clock_delay_cell on its clock pin, now [format %.3f $arrival] ns"
-      incr delayed
-    } elseif {abs($arrival - $mean) > $eco_port_skew} {
-      puts "eco: [$inst getName] at [format %.3f $arrival] ns, [format %+.3f [expr {$arrival - $mean}]] ns from the mean, left"
+    if {abs($arrival - $mean) > $eco_port_skew} {
+      puts "eco: [$inst getName] at [format %.3f $arrival] ns, [format %+.3f [expr {$arrival - $mean}]] ns from the mean"
     }
   }
 }
-puts "eco: $delayed registers at ports given clock delay"
 
 # slew by sizing
 # repair_design on the routed top put a clkbuf_1 at the far end of a 770 um
@@ -244,7 +228,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     replace_cell [get_cells [$driver getName]] $stronger
     incr changed_now
   }
-  if {$pass == 0 && !$over_limit && !$delayed && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  if {$pass == 0 && !$over_limit && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
     # Nothing over the limit and no timing violation: the database goes on
     # as it came. Nets between the margin and the limit are then left.
     puts "eco: nothing to repair (worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns)"

@@ -71,12 +71,16 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
 export PLACE_DENSITY = 0.40
 
 # clock tree
-# The tree builder, free to choose, built every level from clkbuf_16
-# (1,219 of them, 25 um2 each, about four registers a leaf behind the
-# clock gates) and put 30 points of cell density into the tracker's 50 um
-# windows (83% after the tree at a placement density of 0.40). clkbuf_8
-# has half the area and drives a leaf of a gated branch alike.
-export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_8
+# The structure is the specification's (Clock trees): partition pins on
+# trunks of their own, one gate an enable, leaves levelled after the tree
+# (clock_balance.tcl). Left to choose, the tree builder put dummy loads
+# (371 inverters) on the gated nets and built leaves of about nine
+# registers; leaves of up to 30 registers within 150 um gave 377 tree
+# cells against 554 (runs/xcorr_top_clock.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8} \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 150
+export XCORR_PARTITION_INSERTION = 2.26
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/xcorr_top/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/xcorr_top/clock.tcl

@@ -23,13 +23,8 @@ set eco_split_length 600
 set eco_clock_slew 0.5
 set eco_clock_clone_slew 0.55
 
-# Registers at ports are held within 0.3 ns of their mean clock arrival at
-# ss, against sign-off's 0.5, by clkdlybuf4s50_2 cells on their clock pins:
-# one adds 0.90 ns at ss, 0.50 at tt and about a third of a nanosecond at ff
-# with an output slew of 0.06 ns (probe on the routed top), so that a
-# register 0.9 ns early lands within 0.1 ns of the mean at every corner.
+# registers at ports reported beyond 0.3 ns of their mean arrival at ss
 set eco_port_skew 0.3
-set eco_clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 
 # Hold margin: the flow's own (HOLD_SLACK_MARGIN) of 0.06 ns. On the routed
 # top this round's worst hold endpoint read -0.011 ns at ff against

@@ -190,30 +190,3 @@ proc scan_l_region {inst} {
   }
   return corner
 }
-
-# the clock gate that drives a register, or the clock net when none does
-proc scan_clock_branch {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  return [$net getName]
-}
-
-# delay cell on a register's scan input, placed on the register
-proc scan_hold_buffer {inst} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
-  set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-  set buffer [odb::dbInst_create $block $master "${name}_scan_hold"]
-  set net [odb::dbNet_create $block "${name}_scan_input"]
-  set scan_in [$inst findITerm SCD]
-  [$buffer findITerm A] connect [$scan_in getNet]
-  $scan_in disconnect
-  $scan_in connect $net
-  [$buffer findITerm X] connect $net
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-}

@@ -93,7 +93,9 @@ scripts cover what the command does not measure:
 | `scripts/xcheck.sh` | no control output unknown after reset, in a four-state simulation (Icarus) |
 | `scripts/scan_shift.py` | every scan chain of both levels shifts through exactly its registers |
 | `scripts/flat_timing.tcl` | setup and hold across the top and its four partitions, with the seven bank round trips |
-| `scripts/layout_figures.tcl`, `scripts/clock_figures.tcl` | utilization, clock insertion delay and skew per level and flat |
+| `scripts/layout_figures.tcl`, `scripts/clock_figures.tcl` | utilization, clock insertion delay and skew per level and flat; bounds on the top's own spread (0.6 ns) and the flat spread (0.8 ns) at ss |
+| `scripts/clock_tree.tcl` | the top's `clk_core` tree: its cells, hold cells, delay cells on register clock pins and the top registers' arrival spread at ss, each against its bound of release 1.2 (`make clock-tree` on the routed top, `make clock-tree-cts` after the tree) |
+| `scripts/power_groups.py` | a report, not a check: a sign-off power run's instances summed by group (clock network, hold cells, registers, logic, SRAMs, partitions) |
 | `scripts/check_floorplan.tcl` | floorplan and scan targets of a placed level or a final database (fill pieces not counted) |
 | `scripts/bank_registers.py` | each bank's own address-pipe registers, none shared with another bank |
 | `scripts/scan_hops.tcl` | every chain traced from its scan input to its scan output, with its longest hops |
