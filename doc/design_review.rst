@@ -65,8 +65,8 @@ C1   high      The top's insertion delay T was set by the    T is the middle of 
                the register tree to T: a 2.3 ns tree leaves  delayed by clkbuf_16 stages when the          routed top, flat clock figures
                the top 1.2 ns before the partitions (1.8 ns  farthest pin cannot come early enough, and
                flat spread)                                  each early pin is padded
-C2   high      A free register launching into a gated one    Gated units aim 0.1 ns early; chain 4 is      hold at ff in sign-off, hold    passes at
-               0.3 ns later fails hold at ff by about        stitched again by clock leaf after the tree;  cells in ``clock_tree.tcl``     the tree
+C2   high      A free register launching into a gated one    Gated units aim 0.1 ns early; chain 4 is      hold at ff in sign-off, hold    open
+               0.3 ns later fails hold at ff by about        stitched again by clock leaf after the tree;  cells in ``clock_tree.tcl``
                0.23 ns with derates, and scan hops may not   other hops and copies are left to the flow's
                take delay cells                              hold repair and counted
 C3   medium    Trunks and register tree split at the root,   Open: the trunks still leave from the root;   flat timing at ss and ff        open

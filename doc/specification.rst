@@ -569,9 +569,9 @@ Structure of the ``clk_core`` tree:
 8. ``clk_reg``. Its 88 registers at the south edge keep the tree builder's
    small tree behind their own root buffer, on scan chain 5 of their own.
 9. Scan chain 4 by leaf. Once the tree is built, chain 4 is stitched
-   again so that the registers of one clock leaf follow each other, in
-   the order placement gave them, and the leaves follow the mean place of
-   their registers in the chain. A hop inside a leaf has no skew and a
+   again: its order is cut into runs of 32 registers, and inside a run the
+   registers of one clock leaf follow each other, each next one the
+   nearest left. A hop inside a leaf has no skew and a
    clock path common up to the leaf, so only the hops between leaves can
    need hold cells.
 

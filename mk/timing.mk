@@ -98,3 +98,9 @@ clock-tree-cts:
 	  LIBS="$(CLOCK_TREE_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd BOUNDS=1 REPORT=$(TOP)/clock/clock_tree.rpt \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_tree.tcl > $(TOP)/clock/clock_tree.log 2>&1; \
 	cat $(TOP)/clock/clock_tree.rpt
+
+# the top after the tree with its clock cells marked
+.PHONY: picture-clock
+picture-clock:
+	env MARKED_LABEL="CLOCK CELLS" openroad -python -exit scripts/layout_picture.py $(TOP_RESULTS)/4_cts.odb runs/xcorr_top_clock.png 800 \
+	  'clkbuf_*' 'clock_*' 'clk_core_root_buffer' '*_clk?_buffer' '*_gate.u_cell'

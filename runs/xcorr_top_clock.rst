@@ -162,3 +162,87 @@ With those fixes, on e9's tree at ss (placement parasitics)::
 
 The top registers then spanned 4.8 to 5.4 ns at ss, about 0.6 ns, with
 377 + 87 + 7 + 12 + 3 = 486 tree cells.
+
+The flow at the tree
+--------------------
+
+The same steps in the flow's tree stage (``make cts-top``), on the top
+placed without the scan hop delay cells, then a second levelling pass on
+the legalized placement, chain 4 stitched again by leaf, and the flow's
+hold repair. ``make clock-tree-cts`` (placement parasitics, ss)::
+
+  tree cells            481  (buffers, inverters and delay buffers; gates apart)
+  hold repair           150
+  hold cells            170
+  free                           2436    5.386    5.560    5.824    0.439
+  gated                          1559    5.247    5.376    5.550    0.303
+  all top registers              3995    5.247    5.488    5.824    0.577
+  pin u_corr3/clk_core                   3.204
+  pin u_corr2/clk_core                   3.330
+  pin u_corr1/clk_core                   3.280
+  pin u_corr0/clk_core                   3.281
+  bounds
+    top register clk_core arrival spread at ss (ns)                0.577  at most 0.6    PASS
+    clk_core tree cells (buffers, inverters, delay buffers)          481  at most 500    PASS
+    hold cells                                                       170  at most 200    PASS
+    delay cells on register clock pins                                 0  at most 0      PASS
+  clock tree: PASS, every bound met
+
+Three runs led there. After the first pass alone, legalization moved the
+new buffers and widened the spread from 0.58 to 0.89 ns, so the
+levelling runs again on the legalized placement. Three registers on a
+branch net that also drove buffers ended 0.3 ns early (4.93 ns); they get
+a leaf of their own now. Hold repair then needed 334 cells: with the hold
+cells taken out again, 209 of the 375 endpoints under margin at ff were
+scan inputs and 157 data inputs, mostly register-to-register copies
+(``mean1`` to ``mean2``, ``snap_data`` to ``port0_data``) and the sample
+inputs. Stitching chain 4 again so that each leaf's registers follow each
+other brought that to 152 endpoints and 150 cells.
+
+The partition pins at 3.20 to 3.33 ns and the partitions' own 2.16 to
+2.39 ns put the partition registers at about 5.36 to 5.72 ns, inside the
+top's 5.25 to 5.82 ns (flat spread about 0.58 ns, an estimate until the
+routed top's flat figures).
+
+Global route
+------------
+
+The first global route of that tree failed (GRT-0116) with 718 gcells
+over capacity on every layer, most of them along the south edges of banks
+0 and 1 where the tracker's registers stand, against none for release
+1.0's top::
+
+  met1            354119        120630           34.06%             1 /  0 / 83
+  met2            314479        118099           37.55%             0 /  2 / 212
+  met4            144791         28237           19.50%             1 /  2 / 233
+  Total          1066303        317194           29.75%             5 /  5 / 718
+  [INFO GRT-0018] Total wirelength: 2710471 um
+
+The wire had grown by 219 mm over release 1.0's 2,492 mm, and chain 4's
+hops alone by 126 mm: stitched leaf by leaf in the order of the leaves'
+mean place, they came to 192 mm against 65 mm after placement. Taken
+from that chain again, a nearest walk inside each leaf gave 161 mm, and a
+nearest next leaf 116 mm with the chain's end moved 1.7 mm from its port. The chain now keeps its course:
+the old order is cut into runs of 32 registers, and only inside a run do
+each leaf's registers follow each other (92 mm on e9's tree, 98 mm with
+runs of 64).
+
+With runs of 32 the tree stage put in 222 hold cells (231 endpoints under
+margin), and the global route came out clean at 2,509 mm of wire (release
+1.0: 2,492 mm, no overflow). The regrouping trades scan wire against hold
+cells; each row is the flow's tree stage on the same placement, the hold
+cells are those of ``clock_tree.tcl`` (the flow's port buffers, 19 of them
+``clkdlybuf4s15_1``, not counted):
+
+=====================  ==========  ==========  ==============================
+Chain 4                Scan wire   Hold cells  Global route
+=====================  ==========  ==========  ==============================
+as placed              65 mm       334         not run
+runs of 32             92 mm       223         clean, 2,509 mm
+runs of 128            103 mm      221         not run
+one run (by leaf)      115 mm      175         42 gcells over, 2,579 mm
+leaves by mean place   192 mm      170         718 gcells over, 2,710 mm
+=====================  ==========  ==========  ==============================
+
+So no stitching tried here meets both the hold cell bound (200) and a
+clean global route; runs of 32 route and miss the bound by 23 cells.

@@ -174,6 +174,7 @@ out [format "  %-18s %6d" "delay cells on register clock pins" [llength [lsort -
 # and any delay cell in the data paths
 set hold_cells 0
 set hold_kinds [dict create]
+set port_buffers [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -182,6 +183,10 @@ foreach inst [$block getInsts] {
     set kind "hold repair"
   } elseif {[string match *_scan_hold $name]} {
     set kind "scan script"
+  } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
+    # the flow's port buffers, some of them clkdlybuf4s15_1, are no hold cells
+    dict incr port_buffers $master
+    continue
   } elseif {[string match *dlygate* $master] || [string match *dlymetal* $master] || [string match *clkdlybuf* $master]} {
     set output ""
     foreach iterm [$inst getITerms] {
@@ -203,6 +208,9 @@ dict for {kind count} $hold_kinds {
   out [format "  %-18s %6d" $kind $count]
 }
 out [format "  %-18s %6d" "hold cells" $hold_cells]
+dict for {master count} $port_buffers {
+  out [format "  %-18s %6d  (%s, not counted)" "port buffers" $count $master]
+}
 
 # arrivals at the top's own registers, rising edge, late, at ss
 report_worst_slack -max -digits 3

@@ -3,6 +3,7 @@
 # usage: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE WIDTH [NEW_CELLS ...]
 # NEW_CELLS: instance names or glob patterns (eco_dir_mask_*), @FILE with one
 # name a line, or BASE.odb, whose instances are then the old ones.
+# MARKED_LABEL names them in the legend (default ECO CELLS).
 import fnmatch
 import os
 import re
@@ -230,7 +231,7 @@ for component, anchor in anchors.items():
 entries = [(short(component), ("cells", index)) for index, component in enumerate(outlines)]
 entries.append(("OTHER CELLS", "logic"))
 if new_cells:
-    entries.append((f"ECO CELLS ({len(new_cells)})", "new"))
+    entries.append((f"{os.environ.get('MARKED_LABEL', 'ECO CELLS')} ({len(new_cells)})", "new"))
 notch = pya.Region(extent) - pya.Region(die)
 if not notch.is_empty():
     space = max(notch.each(), key=lambda piece: piece.area()).bbox()

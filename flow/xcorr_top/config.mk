@@ -81,6 +81,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
   -buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8} \
   -sink_clustering_size 30 -sink_clustering_max_diameter 150
 export XCORR_PARTITION_INSERTION = 2.26
+# chain 4 regrouped by clock leaf in runs of this many registers
+export XCORR_SCAN_RUN = 32
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/xcorr_top/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/xcorr_top/clock.tcl

@@ -1,6 +1,5 @@
-# Chain 4 stitched again once the tree is built, leaf by leaf: the registers
-# of one clock leaf follow each other in the order they had, and the leaves
-# follow the mean place of their registers in the chain. A hop inside a
+# Chain 4 stitched again once the tree is built, so that registers of one
+# clock leaf follow each other where the chain passes them. A hop inside a
 # leaf has no skew and a common clock path to the leaf, so only the hops
 # between leaves can need hold cells (209 scan inputs took them before).
 source $::env(PROJECT_DIR)/flow/lib/scan.tcl
@@ -20,7 +19,7 @@ proc next_on_chain {net} {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           return $inst
         }
-        if {[regexp {__(buf|clkbuf|dlygate|dlymetal)_} [[$inst getMaster] getName]]} {
+        if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -42,23 +41,57 @@ while {[set inst [next_on_chain $net]] ne ""} {
   if {$net eq "NULL" || [llength $order] > 100000} break
 }
 
-set members [dict create]
-set places [dict create]
-set index 0
-foreach inst $order {
-  set leaf [driver_of [[$inst findITerm CLK] getNet]]
-  set key [expr {$leaf eq "" ? [$inst getName] : [$leaf getName]}]
-  dict lappend members $key $inst
-  dict lappend places $key $index
-  incr index
+# inside a leaf, each next register is the nearest one left
+proc nearest_walk {insts from} {
+  set left $insts
+  set walk {}
+  lassign $from x y
+  while {[llength $left]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach inst $left {
+      lassign [$inst getLocation] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $left $best]
+    lappend walk $inst
+    lassign [$inst getLocation] x y
+    set left [lreplace $left $best $best]
+  }
+  return $walk
 }
-set keyed {}
-dict for {key list} $places {
-  lappend keyed [list [expr {[tcl::mathop::+ {*}$list] / double([llength $list])}] $key]
-}
+
+# The old order is cut into runs of 32 registers. Inside a run the
+# registers of one leaf follow each other, the leaves in the order they
+# first appear, so the chain keeps its course and its ends.
+set run_length $::env(XCORR_SCAN_RUN)
 set stitched {}
-foreach entry [lsort -real -index 0 $keyed] {
-  lappend stitched {*}[dict get $members [lindex $entry 1]]
+lassign [[lindex $order 0] getLocation] x y
+set from [list $x $y]
+for {set start 0} {$start < [llength $order]} {incr start $run_length} {
+  set run [lrange $order $start [expr {$start + $run_length - 1}]]
+  set groups [dict create]
+  foreach inst $run {
+    set leaf [driver_of [[$inst findITerm CLK] getNet]]
+    dict lappend groups [expr {$leaf eq "" ? [$inst getName] : [$leaf getName]}] $inst
+  }
+  dict for {key group} $groups {
+    set walk [nearest_walk $group $from]
+    lappend stitched {*}$walk
+    set from [[lindex $walk end] getLocation]
+  }
+}
+set length 0
+foreach previous [lrange $stitched 0 end-1] inst [lrange $stitched 1 end] {
+  lassign [$previous getLocation] px py
+  lassign [$inst getLocation] ix iy
+  set length [expr {$length + abs($ix - $px) + abs($iy - $py)}]
 }
 set stitched [scan_avoid_end $stitched {*.stage\\\[0\\\]*}]
 
@@ -76,4 +109,5 @@ foreach iterm $port_buffer {
     $buffer_in connect $last
   }
 }
-utl::info FLW 939 "scan: chain 4 stitched again over [dict size $members] clock leaves, [llength $stitched] registers"
+utl::info FLW 939 "scan: chain 4 stitched again in runs of $run_length, [llength $stitched] registers,\
+  [format %.0f [expr {$length / double([$block getDbUnitsPerMicron])}]] um between registers"
