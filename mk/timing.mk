@@ -99,8 +99,8 @@ clock-tree-cts:
 	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_tree.tcl > $(TOP)/clock/clock_tree.log 2>&1; \
 	cat $(TOP)/clock/clock_tree.rpt
 
-# the top after the tree with its clock cells marked
+# the routed top with the cells of its clock tree marked
 .PHONY: picture-clock
 picture-clock:
-	env MARKED_LABEL="CLOCK CELLS" openroad -python -exit scripts/layout_picture.py $(TOP_RESULTS)/4_cts.odb runs/xcorr_top_clock.png 800 \
+	env MARKED_LABEL="CLOCK CELLS" openroad -python -exit scripts/layout_picture.py $(TOP_RESULTS)/6_final.odb runs/xcorr_top_clock.png 800 \
 	  'clkbuf_*' 'clock_*' 'clk_core_root_buffer' '*_clk?_buffer' '*_gate.u_cell'

@@ -43,6 +43,10 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 `xcorr_top_closure`_   top        routed     +0.296             0          +0.058    0         0     329,894 um2 of cells
 `eco_dir_mask`_        top        ECO        +0.283             0          +0.061    0         0     331,800 um2 of cells
 `eco_dir_mask`_        top        ECO        +0.289             0          +0.054    0         0     331,550 um2 of cells
+`xcorr_top_clock`_     top        clock      n/a                n/a        n/a       n/a       n/a   spread 0.577 ns, 481 cells
+`xcorr_top_clock`_     top        global     n/a                n/a        n/a       718       n/a   chain 4 by leaf, 192 mm
+`xcorr_top_clock`_     top        global     n/a                n/a        n/a       0         n/a   runs of 32, 2,509 mm
+`xcorr_top_clock`_     top        repair     +0.25              0          +0.06     0         n/a   spread 1.016 ns, 299 hold
 =====================  =========  =========  =================  =========  ========  ========  ====  ====================
 
 .. _lags_trial: lags_trial.rst
@@ -52,6 +56,7 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 .. _xcorr_top_route: xcorr_top_route.rst
 .. _xcorr_top_closure: xcorr_top_closure.rst
 .. _eco_dir_mask: eco_dir_mask.rst
+.. _xcorr_top_clock: xcorr_top_clock.rst
 
 The last two closure rows are the repair rounds until clean: their trial on
 the 2694928 database before its round (figures of the extraction with which
@@ -98,8 +103,12 @@ each group, the pair units of the partition, and on the third picture the
 cells of the DIR_MASK ECO that release 1.0 did not have
 (``make pictures-eco``). Only registers keep their unit's name after
 synthesis, so the grey logic between the outlines is not assigned to a
-unit.
+unit. The fourth picture is the routed top of release 1.2's flow at
+b645982, not signed off, with the 513 cells of its clock tree marked
+(``make picture-clock``; the repair rounds' clock buffers are not
+marked).
 
 .. image:: xcorr_corr_final.png
 .. image:: xcorr_top_final.png
 .. image:: xcorr_top_eco.png
+.. image:: xcorr_top_clock.png

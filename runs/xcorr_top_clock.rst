@@ -87,28 +87,25 @@ density, scan hop delay cells still in) through the tree step without
 hold repair, in a folder of its own, then ``scripts/clock_tree.tcl`` with
 placement parasitics at ss:
 
-=============  ==========  =====  ========================  =====================  ================
-Run            Tree cells  Inv.   Free registers (ns)       All top registers      Partition pins
-=============  ==========  =====  ========================  =====================  ================
-as release     1,789       525    6.07 to 7.04 (0.98)       5.87 to 8.27 (2.41)    3.51 to 3.89
-1.1 (base)
-no gate        1,422       504    5.26 to 6.24 (0.98)       5.07 to 7.26 (2.19)    3.28 to 4.01
-copies
-and -balance_  1,109       365    5.20 to 6.22 (1.03)       5.06 to 6.89 (1.83)    3.07 to 3.30
-levels, 16/8
-and no dummy   584         0      4.71 to 5.52 (0.82)       4.58 to 5.56 (0.98)    2.38 to 2.60
-loads, no
-splits (e4)
-and partitions 554         0      3.26 to 4.08 (0.82)       3.26 to 4.15 (0.89)    off the tree
-off (e5)
-leaves 30 in   414         0      3.50 to 4.50 (1.00)       3.32 to 4.50 (1.18)    off the tree
-120 um, 250 um
-stages (e6)
-leaves 30 in   377         0      3.15 to 4.05 (0.90)       3.15 to 4.15 (1.00)    off the tree
-150 um (e9)
-leaves 24 in   432         0      3.05 to 4.07 (1.03)       3.05 to 4.15 (1.10)    off the tree
-100 um (e10)
-=============  ==========  =====  ========================  =====================  ================
+=========  ==========  =====  ========================  =====================  ================
+Run        Tree cells  Inv.   Free registers (ns)       All top registers      Partition pins
+=========  ==========  =====  ========================  =====================  ================
+base       1,789       525    6.07 to 7.04 (0.98)       5.87 to 8.27 (2.41)    3.51 to 3.89
+split0     1,422       504    5.26 to 6.24 (0.98)       5.07 to 7.26 (2.19)    3.28 to 4.01
+balance    1,109       365    5.20 to 6.22 (1.03)       5.06 to 6.89 (1.83)    3.07 to 3.30
+e4         584         0      4.71 to 5.52 (0.82)       4.58 to 5.56 (0.98)    2.38 to 2.60
+e5         554         0      3.26 to 4.08 (0.82)       3.26 to 4.15 (0.89)    off the tree
+e6         414         0      3.50 to 4.50 (1.00)       3.32 to 4.50 (1.18)    off the tree
+e9         377         0      3.15 to 4.05 (0.90)       3.15 to 4.15 (1.00)    off the tree
+e10        432         0      3.05 to 4.07 (1.03)       3.05 to 4.15 (1.10)    off the tree
+=========  ==========  =====  ========================  =====================  ================
+
+base is the flow of release 1.1. split0 makes no gate copies. balance adds
+clkbuf_16 to the buffer list and ``-balance_levels``. e4 also leaves out
+the dummy loads and the branch and far-sink buffers after the tree. e5
+also takes the partitions off the tree. e6 sets leaves of at most 30
+registers within 120 um and 250 um between buffers, e9 leaves of 30 within
+150 um, e10 leaves of 24 within 100 um.
 
 ``-balance_levels`` is obsolete in this OpenROAD (CTS-0132) and changed
 nothing by itself; the cell count fell with clkbuf_16 in the buffer list.
@@ -234,15 +231,141 @@ cells; each row is the flow's tree stage on the same placement, the hold
 cells are those of ``clock_tree.tcl`` (the flow's port buffers, 19 of them
 ``clkdlybuf4s15_1``, not counted):
 
-=====================  ==========  ==========  ==============================
-Chain 4                Scan wire   Hold cells  Global route
-=====================  ==========  ==========  ==============================
-as placed              65 mm       334         not run
-runs of 32             92 mm       223         clean, 2,509 mm
-runs of 128            103 mm      221         not run
-one run (by leaf)      115 mm      175         42 gcells over, 2,579 mm
-leaves by mean place   192 mm      170         718 gcells over, 2,710 mm
-=====================  ==========  ==========  ==============================
+====================  ==========  ==========  ==============================
+Chain 4               Scan wire   Hold cells  Global route
+====================  ==========  ==========  ==============================
+as placed             65 mm       334         not run
+runs of 32            92 mm       223         clean, 2,509 mm
+runs of 32, latest    141 mm      210         not run
+runs of 128           103 mm      221         not run
+one run               115 mm      175         42 gcells over, 2,579 mm
+by mean place         192 mm      170         718 gcells over, 2,710 mm
+====================  ==========  ==========  ==============================
+
+In "runs of 32, latest" the leaves of a run go from the latest clock to
+the earliest, so that a hop between leaves captures early; the nearest
+walk then lost its course. "One run" groups the whole chain by leaf in the
+order the leaves first appear, "by mean place" in the order of their
+registers' mean place.
 
 So no stitching tried here meets both the hold cell bound (200) and a
 clean global route; runs of 32 route and miss the bound by 23 cells.
+
+Routed top, first repair round
+------------------------------
+
+The runs-of-32 tree was routed (``make final-top`` at the layout of
+b645982: global route clean, detailed route down to 0 violations, then
+antenna repair). The first repair round on the routed top read, with
+extracted parasitics::
+
+  eco: clk_core, 75 registers at ports, mean arrival 5.500 ns at the slow corner
+  eco: pass 0, 51 drivers over 0.45 ns, 44 sized up
+  eco: u_bank3.snap_clk at 0.672 ns, route 705 um, 1 buffers at (544.2, 12.6)
+  eco: u_bank6.snap_clk at 0.689 ns, route 610 um, 1 buffers at (1573.7, 765.3)
+  eco: clknet_4_13__leaf_clk_core_root_regs at 0.731 ns, route 161 um, a buffer beside its driver at (985.4, 1162.8)
+  eco: clknet_4_5__leaf_clk_core_root_regs 7 of 15 loads moved to a second sky130_fd_sc_hd__clkbuf_16 beside its driver
+  eco: 14 slow nets split
+  worst slack max 0.31
+  worst slack min 0.03
+
+Two faults of the flow show here. The bank snapshot gates still stand
+where placement left them, up to 400 um from their registers (bank 3's
+gate at (537, 418) um, its registers at y = 13 to 21 um): the plan puts
+each gate at the centre of its registers, and that step went out of the
+flow together with the gate copies. And the tree builder's upper nets
+(``clknet_4_*``), which looked fast on placement parasitics, reach 0.58 to
+0.73 ns of slew at ss once routed, so the repair round adds clock buffers
+after the levelling. Both need a new tree; neither was run again here.
+
+Routed top
+----------
+
+The rounds went on until the fourth found nothing to repair (round 2:
+setup +0.25 ns, hold +0.06 ns, six more slow nets split; rounds 3 and 4:
+one and no cells). Two clock nets stayed over the slew limit, because the
+round's route walk read no route for them (``clknet_4_15__leaf_...`` at
+0.656 ns and ``clknet_4_0__leaf_...`` at 0.580 ns at ss, "route 0 um", the
+fault already noted in release 1.1's records). ``make clock-tree`` on the
+final database and SPEF::
+
+  clk_core arrival at the top's own registers, late, rising, ss (ns)
+    free                           2436    5.017    5.330    5.549    0.532
+    gated                          1559    4.532    5.038    5.277    0.745
+    gated levels 14                  32    4.532    4.555    4.561    0.029
+    all top registers              3995    4.532    5.216    5.549    1.016
+  bounds
+    top register clk_core arrival spread at ss (ns)                1.016  at most 0.6    FAIL
+    clk_core tree cells (buffers, inverters, delay buffers)          488  at most 500    PASS
+    hold cells                                                       299  at most 200    FAIL
+    delay cells on register clock pins                                 0  at most 0      PASS
+  clock tree: FAIL, 2 bounds missed
+
+and ``make layout-figures`` (flat, ss)::
+
+  clk_core, top's own registers        3995    4.532    5.216    5.549    1.016
+  clk_core, u_corr0 through the top    3805    5.262    5.359    5.491    0.229
+  clk_core, u_corr3 through the top    3805    5.136    5.232    5.365    0.229
+  clk_core, flat                      19215    4.532    5.301    5.549    1.016
+  bound: top's own registers, clk_core arrival spread    1.016 ns, at most 0.6 ns: FAIL
+  bound: flat spread, top and partition registers        1.016 ns, at most 0.8 ns: FAIL
+
+The partitions land inside the top's range, as planned; the spread comes
+from the top's own gated groups, early by up to 0.7 ns once routed (32
+registers at 4.53 ns behind the bank snapshot gates, whose nets the rounds
+split), and the rounds' buffers on the upper tree nets. The repair rounds
+added 74 hold cells to the tree stage's 222. Next: each gate placed at the
+centre of its registers before the tree, the upper tree nets built from
+stages that stay under the slew limit once routed (the branch splitting
+that release 1.1 had, or routed-like parasitics when levelling), and the
+levelling run again after the first repair round.
+
+==========================  ===========  ============  ==========  ========
+Figure                      Release 1.1  After tree    Routed      Bound
+==========================  ===========  ============  ==========  ========
+top spread at ss            1.818 ns     0.577 ns      1.016 ns    0.6 ns
+flat spread at ss           1.818 ns     about 0.58    1.016 ns    0.8 ns
+tree cells                  1,954        481           488         500
+hold cells                  1,066        223           299         200
+clock-pin delay cells       1            0             0           0
+top registers' mean at ss   6.194 ns     5.488 ns      5.216 ns
+==========================  ===========  ============  ==========  ========
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/xcorr_top.toml -j 8`` on that routed top, in the
+working checkout (not a ``make signoff`` run; the partition's sign-off
+report there predates the folded RTL)::
+
+  FAIL  electrical   17 of 19 items passed, 256 s
+          fail slew/func/ss_100C_1v60: 26 pins over; worst u_bank6_u_sram_u_sram_clk1_buffer/A 0.6681 ns (at most 0.5), ANTENNA_576/DIODE 0.668 ns (at most 0.5)
+  FAIL  clocks       14 of 16 items passed, 302 s
+          fail slew/func/tt_025C_1v80: 264.34 ps (at most 150), u_bank6.snap_data[29]$_DFF_P_/CLK; 6 of 4083 pins over
+  PASS  goals        9 of 9 items passed, 0 s
+  FAIL  levels       0 of 1 items passed, 0 s
+  FAIL  record       17 of 19 items passed, 0 s
+  figures: ... cell_area_um2=3.1253e+05 ... power_mw=186.96 period_ns=13.333 setup_slack_ns=0.3068 hold_slack_ns=0.059299 ...
+  SIGNOFF FAIL xcorr_top (not signed off): 27 passed; failed: clocks, electrical, levels, record; not applicable: frozen, rebuilt, faults
+
+LVS, DRC (density not checked), antennas, IR drop, equivalence, RTL
+comparison, gate simulation, crossings, bench, coverage and mutants
+passed. ``scripts/power_groups.py`` on its power folder, with sign-off's
+partitions (4 x 21.76 mW) and SRAM allowance (8 x 6 mW) added as for
+release 1.1:
+
+================  ============  ============
+Group             Release 1.1   This layout
+================  ============  ============
+clock gates       0.42 mW       0.09 mW
+clock buffers     16.40 mW      7.91 mW
+hold cells        0.18 mW       0.06 mW
+registers         9.58 mW       9.64 mW
+other logic       10.46 mW      10.79 mW
+SRAM macros       71.42 mW      71.43 mW
+partitions        87.04 mW      87.04 mW
+total             195.50 mW     186.96 mW
+================  ============  ============
+
+The power goal (187.0 mW) is met by 0.04 mW, the cell area goal by
+19,020 um2.

@@ -22,7 +22,7 @@ function in `rtl/`, `tb/` and `doc/` (the DIR_MASK register, 0x07), and
 | --- | --- | --- | --- |
 | 1.0 | 7806637 | `make signoff THREADS=8` in a clean checkout with an empty build, in one go (5,446 s); then `signoff run signoff/xcorr_corr.toml --release` and `signoff run signoff/xcorr_top.toml --release`, one after the other | SIGNOFF PASS for `xcorr_corr` and `xcorr_top`; both `--release` runs SIGNOFF PASS (runs/release.rst) |
 | 1.1 | 7ca8f4d (layout of 8f80d99; later commits change records and comments) | in a clean checkout with an empty build, `make final-corr final-top THREADS=8` at fb512e1, then `make signoff THREADS=8` at 8f80d99 (3,894 s); then `signoff run signoff/xcorr_top_eco.toml --release` | SIGNOFF PASS for `xcorr_corr`, `xcorr_top` (1.0) and `xcorr_top-dirmask` (1.1); `--release` SIGNOFF PASS (runs/release.rst, runs/eco_dir_mask.rst) |
-| 1.2 | not made | `make signoff THREADS=8` in one go from a clean checkout with an empty build, then `signoff run signoff/xcorr_top.toml --release` and `make handoff` | not signed off |
+| 1.2 | not made | `make signoff THREADS=8` in one go from a clean checkout with an empty build, then `signoff run signoff/xcorr_top.toml --release` and `make handoff` | not run; two bounds missed on the routed top (Release 1.2 below) |
 
 Release 1.0 or 1.1 rebuilt today from its own commit fails the sign-off
 command's `lock` check alone: the locked bench is release 1.1's bench
@@ -189,6 +189,49 @@ registers through its delay cell) is below the flow's own repair margin
 of 0.06 ns, as release 1.0's +0.058 ns is; the estimates of release 1.0
 (SRAM typical-only views, no metal fill, no density check) hold for 1.1
 too.
+
+### Release 1.2
+
+Release 1.2 has release 1.1's function, outline, pins, pin order,
+partition and macro placement, and a new top layout from placement on
+with a designed clock structure (specification, Clock trees; design
+review rows C1 to C11). **It is not signed off.** The one-go `make
+signoff` from a clean checkout, the release run and `make handoff` have
+not been run for it, and two of its bounds are missed on the routed top.
+
+The bounds, measured by `scripts/clock_tree.tcl` and
+`scripts/clock_figures.tcl` (runs/xcorr_top_clock.rst), after the tree
+with placement parasitics (`make clock-tree-cts`) and on the routed top of
+b645982 with its SPEF (`make clock-tree`, `make layout-figures`, in the
+working checkout, not from a clean one):
+
+| Figure | Release 1.1 | Bound | After the tree | Routed |
+| --- | --- | --- | --- | --- |
+| top's own `clk_core` arrival spread at ss | 1.818 ns | at most 0.6 ns | 0.577 ns | 1.016 ns (miss) |
+| flat spread, top and partition registers at ss | 1.818 ns | at most 0.8 ns | about 0.58 ns (estimate) | 1.016 ns (miss) |
+| clock buffers, inverters and delay buffers of the `clk_core` tree | 1,954 | at most 500 | 481 | 488 |
+| delay cells and buffers added for hold (repair, scan script) | 1,066 | at most 200 | 223 (miss) | 299 (miss) |
+| delay cells on register clock pins | 1 | none | none | none |
+
+On the routed top the partitions' registers arrive at 5.14 to 5.49 ns,
+inside the top's own 4.53 to 5.55 ns; the spread comes from one gated
+group at 4.53 ns and the repair rounds' clock buffers on upper tree nets
+whose routed slew reached 0.58 to 0.73 ns at ss. The causes and the next
+fixes are in the run record and in `signoff/pending`. Power by group of
+release 1.1 (`scripts/power_groups.py`): clock network 16.82 mW, hold
+cells 0.18 mW of 195.50 mW; the power goal of 187.0 mW, the cell area
+goal of 331,550 um2 and the margins (setup +0.25 ns, hold +0.05 ns)
+stand in the top's sign-off configuration. The sign-off command run on
+that routed top (`signoff run signoff/xcorr_top.toml -j 8`, working
+checkout) met every goal: 186.96 mW, 312,530 um2 of cells, setup
++0.307 ns at ss, hold +0.059 ns at ff. It failed on clock slew (6 pins
+over 150 ps at tt, behind bank 6's snapshot gate) and slew (26 pins over
+0.5 ns at ss on upper tree nets), both in `signoff/pending`, and on two
+items that a `make signoff` run would settle and this one did not: the
+partition's report predates the folded RTL (`levels`) and
+`runs/signoff.csv` still records release 1.0's figures (`record`).
+Power by group on that run: clock network 8.00 mW (release 1.1: 16.82),
+hold cells 0.06 mW (0.18).
 
 ## Building and testing
 
