@@ -369,3 +369,11 @@ total             195.50 mW     186.96 mW
 
 The power goal (187.0 mW) is met by 0.04 mW, the cell area goal by
 19,020 um2.
+
+The flat spread bound on its bad input: ``scripts/clock_figures.tcl`` on
+the same routed top with the partition SPEF from
+``tests/cases/flat_partition_slow_clock.awk`` (clock nets twenty times too
+heavy), by hand, as ``make flat-timing-test`` runs it::
+
+  bound: flat spread, top and partition registers       13.923 ns, at most 0.8 ns: FAIL
+  FLAT FAIL 2 clock spread bounds missed
