@@ -1,6 +1,7 @@
 module xcorr_regport (
   input  logic        clk_reg,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        test_mode,
   input  logic        reg_req,
   input  logic        reg_we,
@@ -16,14 +17,17 @@ module xcorr_regport (
   input  logic [31:0] read_data
 );
 
-  // The acknowledge synchronizer is not reset, so a reset of this domain
-  // never shows a cleared synchronizer as a low acknowledge from the core.
+  // The acknowledge synchronizer is cleared by the core reset alone, so a
+  // reset of this domain never shows a low acknowledge from the core. Held
+  // clear from the start of a core reset until two clk_reg edges after its
+  // release, it passes no acknowledge from before the reset, and the core
+  // carries the held request out again from the start.
   logic acknowledge_seen;
   logic acknowledge_low;
 
   xcorr_sync u_acknowledge_sync (
     .clk   (clk_reg),
-    .rst_n (1'b1),
+    .rst_n (core_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );

@@ -30,7 +30,7 @@ module xcorr_regs
   input  logic                   engine_active,
   input  logic [1:0]             set_in_use,
   input  logic [3:0]             set_pending,
-  input  logic                   writes_pending,
+  input  logic                   frozen,
   output logic                   table_access,
   output logic                   table_write,
   output logic [7:0]             table_addr,
@@ -369,8 +369,7 @@ module xcorr_regs
       8'h05: control_rdata[3:0] = avg_shift;
       8'h06: control_rdata[15:0] = warmup;
       8'h07: control_rdata[15:0] = dir_mask;
-      8'h08: control_rdata[4:0] = {framing, engine_active, table_refused, set_pending != '0,
-                                   freeze && !writes_pending};
+      8'h08: control_rdata[4:0] = {framing, engine_active, table_refused, set_pending != '0, frozen};
       8'h09: control_rdata[15:0] = window_count;
       8'h0A: control_rdata[16:0] = {last_valid, last_written};
       8'h0B: control_rdata[15:0] = framing_errors;

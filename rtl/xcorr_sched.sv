@@ -27,7 +27,7 @@ module xcorr_sched
   output logic             engine_active,
   output logic [1:0]       set_in_use,
   output logic [3:0]       set_pending,
-  output logic             writes_pending
+  output logic             frozen
 );
 
   // The countdown is loaded at the edge after a window's last sample and
@@ -85,10 +85,33 @@ module xcorr_sched
     .gclk    (tag_clk)
   );
 
+  // written run
+  // A freeze stops the bank writes only once eight windows in a row have
+  // been written since the last release or core reset, so that the slots
+  // hold eight consecutive windows whenever FROZEN is set.
+  logic       freeze_last;
+  logic [3:0] run_length;
+  logic       filled;
+
+  assign filled = run_length[3];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      freeze_last <= 1'b0;
+      run_length <= '0;
+    end else begin
+      freeze_last <= freeze;
+      if (freeze_last && !freeze)
+        run_length <= 4'(win_first && input_enable);
+      else if (win_first && input_enable && !filled)
+        run_length <= run_length + 1'b1;
+    end
+  end
+
   always_ff @(posedge tag_clk) begin
     input_set <= set;
     input_mask <= pair_mask;
-    input_enable <= !freeze;
+    input_enable <= !freeze || !filled;
     input_restart <= dirty;
   end
 
@@ -178,7 +201,7 @@ module xcorr_sched
     end
   end
 
-  assign writes_pending = (sampling && input_enable) || (writing && write_enable);
+  assign frozen = freeze && filled && !(sampling && input_enable) && !(writing && write_enable);
 
   // set in use and pending sets
   logic [1:0] use_set;

@@ -50,6 +50,20 @@ module xcorr_top
   assign core_rst_n = core_sync || test_mode;
   assign reg_rst_n = reg_sync || test_mode;
 
+  // The register front end keeps its own copy of the core reset, so that it
+  // takes no acknowledge from a core that is in reset or has just left it.
+  logic core_reg_sync;
+  logic core_reg_rst_n;
+
+  xcorr_sync u_core_reg_reset (
+    .clk   (clk_reg),
+    .rst_n (rst_core_n || test_mode),
+    .d     (1'b1),
+    .q     (core_reg_sync)
+  );
+
+  assign core_reg_rst_n = core_reg_sync || test_mode;
+
   // register port
   logic        request;
   logic        request_write;
@@ -61,6 +75,7 @@ module xcorr_top
   xcorr_regport u_regport (
     .clk_reg       (clk_reg),
     .rst_n         (reg_rst_n),
+    .core_rst_n    (core_reg_rst_n),
     .test_mode     (test_mode),
     .reg_req       (reg_req),
     .reg_we        (reg_we),
@@ -96,7 +111,7 @@ module xcorr_top
   logic        engine_active;
   logic [1:0]  set_in_use;
   logic [3:0]  set_pending;
-  logic        writes_pending;
+  logic        frozen;
   logic        table_access;
   logic        table_write;
   logic [7:0]  table_addr;
@@ -138,7 +153,7 @@ module xcorr_top
     .engine_active  (engine_active),
     .set_in_use     (set_in_use),
     .set_pending    (set_pending),
-    .writes_pending (writes_pending),
+    .frozen         (frozen),
     .table_access   (table_access),
     .table_write    (table_write),
     .table_addr     (table_addr),
@@ -278,7 +293,7 @@ module xcorr_top
     .engine_active  (engine_active),
     .set_in_use     (set_in_use),
     .set_pending    (set_pending),
-    .writes_pending (writes_pending)
+    .frozen         (frozen)
   );
 
   // write crossbar

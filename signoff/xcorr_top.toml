@@ -34,8 +34,8 @@ reason = "asynchronous reset, released through its own two-stage synchronizer in
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset.stage"]
-reason = "asynchronous reset, released through its own two-stage synchronizer in clk_core"
+to = ["u_core_reset.stage", "u_core_reg_reset.stage"]
+reason = "asynchronous reset, released through a two-stage synchronizer in clk_core for the core, and through a second one in clk_reg whose output holds the register front end's acknowledge synchronizer clear while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
