@@ -139,9 +139,10 @@ Input stage and framing
 
 ``smp_data`` and ``smp_win`` are registered every cycle. The framing logic gives
 each captured sample an index in its window. When no window is in progress, a
-sample with ``smp_win`` high while RUN is 1 starts a window and gets index 0.
-The index then counts to 63. After index 63 the next sample starts a new window
-if RUN is 1, whether ``smp_win`` is high or not. If RUN is 0, framing stops and
+sample with ``smp_win`` high while RUN, as loaded before the edge that captures
+the sample, is 1 starts a window and gets index 0. The index then counts to 63.
+After index 63 the next sample starts a new window if RUN, taken in the same
+way, is 1, whether ``smp_win`` is high or not. If RUN is 0, framing stops and
 the next strobe with RUN at 1 starts again.
 
 A framing error is a strobe on a sample with an index other than 0, or a missing
@@ -149,6 +150,9 @@ strobe on a sample that starts a window by the count. Each one adds 1 to
 FRAMING_ERRORS, which saturates at 65,535. The strobe is otherwise ignored, so
 every window is exactly 64 samples and the engine's schedule never slips. A
 strobe while no window is in progress and RUN is 0 is ignored and is no error.
+An error is counted at the edge after the one that captures its sample, so a
+write to FRAMING_ERRORS loaded at ``C4`` (see Register port) keeps the errors
+of samples captured at ``C4 - 1`` and later.
 
 The delay line of channel ``c`` has 16 taps. Tap 0 is the input register and tap
 ``t`` holds the sample captured ``t`` cycles earlier, so the delayed stream is
@@ -165,8 +169,8 @@ Windows are numbered from 0 after reset, in 16 bits. Window ``W`` uses bank slot
 
 * its write enable, which is the inverse of FREEZE before that edge,
 * the table set (SET) and the pair mask (PAIR_MASK) for its engine pass,
-* a restart flag, set if a write since the previous window start changed DELAY,
-  SET or PAIR_MASK.
+* a restart flag, set if a write since the previous window start gave DELAY,
+  SET or PAIR_MASK a new value, even if a later write restored it.
 
 The delays, the set and the mask of a window therefore always belong together.
 K, AVG_SHIFT and WARMUP are read by the tracker as they stand.
@@ -260,7 +264,9 @@ flight whose pass has not begun, and differs from the set in use. SWITCH_PENDING
 shows that a pending set exists. While the engine is idle, the set in use
 follows SET at once, so a set change never stays pending without a window.
 
-A register write to table set ``X`` is handled as follows.
+A register write to table set ``X`` is handled as follows. The write is judged
+on the state before ``C4`` (see Register port), and a held write again at every
+edge until it is released.
 
 =====================================  ==========================================
 Condition                              Outcome
@@ -268,7 +274,7 @@ Condition                              Outcome
 engine idle                            written at once
 X is the set in use, a set is pending  held, with its acknowledge, until X is no
                                        longer in use or the engine is idle, then
-                                       written
+                                       judged again by this table
 X is the set in use, nothing pending   refused
 X is a pending set                     refused
 any other set                          written at once
@@ -315,10 +321,11 @@ Statistics and warm-up restart when a window with the restart flag reaches the
 engine, and after reset. The restart stays pending through passes over slots
 that were not written, and is applied by the first pass over a written slot: in
 that pass every direction starts from ``m = a = 0``, and the warm-up count is
-loaded from WARMUP as it stands at ``A0``. Each pass over a written slot then takes ``enabled`` as
-warm-up count = 0 for all its decisions, after which a non-zero count falls by
-one. Passes over slots that were not written neither update statistics nor
-count as warm-up, so a freeze cannot use up the warm-up.
+loaded from WARMUP as it stands at ``A0``. Each pass over a written slot then
+takes ``enabled`` as warm-up count = 0 for all its decisions, after which a
+non-zero count falls by one. WARMUP_LEFT shows the count after that decrement
+from the pass's ``A0``. Passes over slots that were not written neither update
+statistics nor count as warm-up, so a freeze cannot use up the warm-up.
 
 Trigger record
 --------------
@@ -333,13 +340,15 @@ Freeze
 ------
 
 FREEZE can be set by a register write, or by the first firing decision while
-AUTO_FREEZE is 1, at the edge of that decision's record. A decision of a
-direction masked by DIR_MASK does not fire, so it never sets FREEZE (from
-release 1.1). It is cleared only by a
-register write of 0 (release). A firing decision at the edge of a release keeps
-FREEZE set. A window whose first sample is captured while
-FREEZE is 1 is not written, so the eight stored windows stay readable. Windows
-already started are written in full.
+AUTO_FREEZE, as loaded before the record edge, is 1, at the edge of that
+decision's record. A decision of a direction masked by DIR_MASK does not fire,
+so it never sets FREEZE (from release 1.1). It is cleared only by a register
+write of 0 (release). A firing decision at the edge of a release keeps FREEZE
+set.
+
+A window whose first sample is captured while FREEZE is 1 is not written, so
+the eight stored windows stay readable. Windows already started are written in
+full.
 
 FROZEN is set when FREEZE is 1 and no window with writes enabled is still short
 of its last bank write. LAST_WRITTEN then holds the number of the newest stored
@@ -366,12 +375,13 @@ what the core is carrying out. The front end raises a request only after the
 synchronized acknowledge from the core has been low for two consecutive
 ``clk_reg`` cycles, and it drops the request when it sees the acknowledge.
 
-The front end raises the request at the first ``clk_reg`` edge at which ``reg_req`` is high,
-no acknowledge is pending and the synchronized acknowledge has been low for two
-cycles. The core synchronizes the request in two stages. Counting ``C1`` as the first
-``clk_core`` edge at which the first stage captures a raised request, the
-second stage holds it from ``C2``, the core loads address, write enable and
-write data at ``C3``, and a write to a control register is loaded at ``C4``.
+The front end raises the request at the first ``clk_reg`` edge at which
+``reg_req`` is high, no acknowledge is pending and the synchronized acknowledge
+has been low for two cycles. The core synchronizes the request in two stages.
+Counting ``C1`` as the first ``clk_core`` edge at which the first stage
+captures a raised request, the second stage holds it from ``C2``, the core
+loads address, write enable and write data at ``C3``, and every write in
+0x0000 to 0x00FF, STATUS and FRAMING_ERRORS included, is loaded at ``C4``.
 
 The core synchronizes the request, loads address, write enable and write data
 into its own registers, carries out the access and raises its acknowledge with
@@ -405,7 +415,11 @@ Effect                         ``rst_core_n`` alone                        ``rst
 control registers, DIR_MASK    to reset values                             unchanged
 framing, windows in flight     stopped and lost, count 0                   unchanged
 written flags, statistics      cleared, restart pending                    unchanged
-banks and table contents       unchanged                                   unchanged
+input register, delay line     not reset, they and the partitions' sample  unchanged
+                               histories keep taking samples
+banks and table contents       unchanged, and a bank write due at the      unchanged
+                               first ``clk_core`` edge in reset is still
+                               made
 ``trg_`` outputs               zero                                        unchanged
 register access in progress    carried out again after the reset           abandoned by the core, or completed
                                                                            without effect on the port
