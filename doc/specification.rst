@@ -167,7 +167,8 @@ Windows and their tags
 Windows are numbered from 0 after reset, in 16 bits. Window ``W`` uses bank slot
 ``W mod 8``. At the edge that captures its first sample a window takes a tag:
 
-* its write enable, which is the inverse of FREEZE before that edge,
+* its write enable, which is 0 only if FREEZE before that edge is 1 and eight
+  windows have been written since the last release or core reset (see Freeze),
 * the table set (SET) and the pair mask (PAIR_MASK) for its engine pass,
 * a restart flag, set if a write since the previous window start gave DELAY,
   SET or PAIR_MASK a new value, even if a later write restored it.
@@ -346,12 +347,19 @@ so it never sets FREEZE (from release 1.1). It is cleared only by a register
 write of 0 (release). A firing decision at the edge of a release keeps FREEZE
 set.
 
-A window whose first sample is captured while FREEZE is 1 is not written, so
-the eight stored windows stay readable. Windows already started are written in
-full.
+A window is written unless its first sample is captured while FREEZE is 1 and
+eight windows have been written since the last release or core reset. A window
+with writes enabled counts as written from the edge that captures its first
+sample, and a window already started is written in full. The first freeze after eight or more
+written windows therefore acts on the next window to start. A FREEZE set
+earlier stops the bank writes only once eight consecutive windows have been
+written, so a window whose decision set it, if it started after the last
+release or core reset, is among the eight. Windows written after FREEZE is set
+get their engine passes as usual and can issue decisions and records.
 
-FROZEN is set when FREEZE is 1 and no window with writes enabled is still short
-of its last bank write. LAST_WRITTEN then holds the number of the newest stored
+FROZEN is set when FREEZE is 1, eight windows have been written since the last
+release or core reset, and no window with writes enabled is still short of its
+last bank write. LAST_WRITTEN then holds the number of the newest stored
 window, and snapshot reads return exactly the windows LAST_WRITTEN - 7 to
 LAST_WRITTEN. FROZEN falls at release.
 
