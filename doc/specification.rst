@@ -398,6 +398,14 @@ acknowledge when the synchronized request falls. If the synchronized request
 falls before the access is acknowledged, the core abandons it without an
 acknowledge. A write that has already taken effect stays in effect.
 
+The front end keeps its own copy of the core reset in ``clk_reg``. The copy is
+asserted as soon as ``rst_core_n`` falls and released at the second ``clk_reg``
+edge after ``rst_core_n`` rises. While it is asserted, the acknowledge
+synchronizer is held cleared, so the front end takes no acknowledge and keeps
+its request to the core up. The core's request synchronizer is not reset, so
+after its reset the core carries the access out again from the start, and the
+front end acknowledges from that run only.
+
 Clocks, resets and modes
 ------------------------
 
@@ -409,13 +417,15 @@ clk_reg    ``clk_reg``   40 ns (25 MHz)        register port front end
 =========  ============  ====================  =====================================
 
 The clocks are asynchronous. The only crossings are the request and acknowledge
-synchronizers and the held address, data and read-data registers that they
-qualify.
+synchronizers, the held address, data and read-data registers that they
+qualify, and the core reset's copy in ``clk_reg`` (see Register port).
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low, and each is
-released through a two-stage synchronizer in its own domain. Each must be held
-low for at least two cycles of its clock. The partitions take the core reset
-from the synchronizer through one register near each partition.
+released through a two-stage synchronizer in its own domain. ``rst_core_n``
+also enters a second two-stage reset synchronizer, in ``clk_reg``, which gives
+the front end its copy of the core reset. Each reset must be held low for at
+least two cycles of its clock. The partitions take the core reset from the
+synchronizer through one register near each partition.
 
 =============================  ==========================================  ==========================================
 Effect                         ``rst_core_n`` alone                        ``rst_reg_n`` alone
@@ -429,9 +439,12 @@ banks and table contents       unchanged, and a bank write due at the      uncha
                                first ``clk_core`` edge in reset is still
                                made
 ``trg_`` outputs               zero                                        unchanged
-register access in progress    carried out again after the reset           abandoned by the core, or completed
-                                                                           without effect on the port
-``reg_ack``, ``reg_rdata``     unchanged until the access completes        zero
+register access in progress    before ``reg_ack`` rises: carried out       abandoned by the core, or completed
+                               after the reset, from the start, and        without effect on the port
+                               acknowledged then. After ``reg_ack`` has
+                               risen: nothing is repeated
+``reg_ack``, ``reg_rdata``     no rise while the core is in reset,         zero
+                               otherwise as in any transfer
 core read-data register        unchanged                                   unchanged
 =============================  ==========================================  ==========================================
 
