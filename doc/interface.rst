@@ -91,7 +91,8 @@ Address  Name            Access  Reset        Fields
 0x07     DIR_MASK        RW      0            [15:0] bit d keeps direction d of the set in use from firing
                                               (from release 1.1)
 0x08     STATUS          RO/W1C  0            [0] FROZEN, [1] SWITCH_PENDING, [2] TABLE_REFUSED (write 1
-                                              to clear), [3] ENGINE_ACTIVE, [4] FRAMING
+                                              to clear), [3] ENGINE_ACTIVE, [4] FRAMING, 1 while a window
+                                              is in progress
 0x09     WINDOW_COUNT    RO      0            [15:0] windows started since reset
 0x0A     LAST_WRITTEN    RO      0            [15:0] number of the newest window in the banks, [16] valid
 0x0B     FRAMING_ERRORS  RO/WC   0            [15:0] framing errors, saturating; any write clears
@@ -146,7 +147,8 @@ table write and engine read, around a set switch       by the table rules of the
                                                        set that the engine reads
 table read and engine read                             both carried out
 write of DELAY, SET or PAIR_MASK while windows run     taken by the next window to start, together, with a
-                                                       restart of statistics and warm-up
+                                                       restart of statistics and warm-up if the write changed
+                                                       the value
 write of K, AVG_SHIFT, WARMUP while windows run        K and AVG_SHIFT act on the next decision processed;
                                                        WARMUP at the next restart
 DIR_MASK write meeting a decision of that direction    the decision reads DIR_MASK at tracker stage 4
@@ -159,6 +161,10 @@ DIR_MASK write while frozen (from release 1.1)         carried out at once like 
                                                        decision whose stage 4 loads after the write, those
                                                        after the release included
 RUN cleared in a window                                the window completes and is processed, then framing stops
+FRAMING_ERRORS write meeting a framing error           an error is counted at the edge after the one that
+                                                       captures its sample, so a write loaded at ``C4``
+                                                       (specification, Register port) keeps the errors of
+                                                       samples captured at ``C4 - 1`` and later
 FREEZE set, by write or by a firing decision           windows started afterwards are not written; FROZEN rises
                                                        after the last bank write of the windows already started
 FREEZE cleared (release)                               FROZEN falls at once; the next window to start is written
