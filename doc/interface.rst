@@ -53,10 +53,10 @@ Register port transfer
 4. The controller may raise the next request in any later cycle. The port
    starts it after the previous access has fully closed inside the block.
 
-A write takes effect once, before its acknowledge. Accesses are carried out in
-the order requested. The time to the acknowledge depends on the crossing and,
-for snapshot reads and held table writes, on the engine, so no bound is given
-beyond those of the Register map.
+A write takes effect before ``reg_ack`` rises and is never repeated after it.
+Accesses are carried out in the order requested. The time to the acknowledge
+depends on the crossing and, for snapshot reads and held table writes, on the
+engine, so no bound is given beyond those of the Register map.
 
 Address map
 -----------
@@ -174,6 +174,7 @@ request while ``rst_reg_n`` is low                     ignored, no acknowledge
 request while ``rst_core_n`` is low                    held until the core leaves reset, then carried out
 ``rst_reg_n`` during an access                         the core abandons it or completes it; the next request
                                                        waits until the core's acknowledge has fallen
-``rst_core_n`` during an access                        the access is carried out after the reset, from the start
-``rst_core_n`` after an acknowledge                    nothing is repeated
+``rst_core_n`` before ``reg_ack`` rises                the access is carried out after the reset, from the start,
+                                                       and acknowledged then
+``rst_core_n`` after ``reg_ack`` has risen             nothing is repeated
 =====================================================  =========================================================
