@@ -131,6 +131,8 @@ Word ``0x8000 + 256 b + {slot[2:0], pair_slot[1:0], word[2:0]}`` holds window
 slot ``slot``, local pair ``(b - pair_slot) mod 7`` of partition ``pair_slot``,
 with lag index ``2 word`` in bits 15:0 and ``2 word + 1`` in bits 31:16. Words
 ``WORDS`` to 7 of each pair slot are never written and read undefined data.
+Window ``W`` is stored in slot ``W mod 8``. While FROZEN is 1 the slots hold
+exactly the windows LAST_WRITTEN - 7 to LAST_WRITTEN.
 
 Requests that meet
 ------------------
@@ -165,8 +167,11 @@ FRAMING_ERRORS write meeting a framing error           an error is counted at th
                                                        captures its sample, so a write loaded at ``C4``
                                                        (specification, Register port) keeps the errors of
                                                        samples captured at ``C4 - 1`` and later
-FREEZE set, by write or by a firing decision           windows started afterwards are not written; FROZEN rises
-                                                       after the last bank write of the windows already started
+FREEZE set, by write or by a firing decision           windows started afterwards are written only until eight
+                                                       have been written since the last release or core reset
+                                                       (specification, Freeze), and those written give decisions
+                                                       and records as usual; FROZEN rises after the last bank
+                                                       write of the windows written
 FREEZE cleared (release)                               FROZEN falls at once; the next window to start is written
 snapshot read while not frozen                         carried out; the word may belong to any window that the
                                                        slot held at the time
