@@ -221,7 +221,12 @@ Seen at the ports               ``rst_core_n`` alone             ``rst_reg_n`` a
 control registers               reset values, so RUN is 0 and    unchanged
                                 the block must be configured
                                 again
-bank and table contents         kept                             kept
+input register, delay line      not reset, they and the          unchanged
+                                partitions' sample histories
+                                keep taking samples
+bank and table contents         kept, and a bank write due at    kept
+                                the first ``clk_core`` edge in
+                                reset is still made
 register access in progress     carried out again from the       abandoned by the core, or
                                 start after the reset            completed without an
                                                                  acknowledge at the port
