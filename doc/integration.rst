@@ -182,19 +182,24 @@ Clock         Pin edge    Period               Source               Domain
 
 The two clocks are asynchronous, and no phase or frequency relation between
 them is assumed. Only the register port crosses between them, through two
-synchronizers and the fields that they qualify. The resets enter through a
-synchronizer in their own domain. All four synchronizers are the
-two-stage ``xcorr_sync``.
+synchronizers and the fields that they qualify. Each reset enters through a
+synchronizer in its own domain, and ``rst_core_n`` also enters a second one in
+``clk_reg``, which gives the register front end its own copy of the core
+reset. All five synchronizers are the two-stage ``xcorr_sync``.
 
 ================================  ==========  =======================================  =================
 Synchronizer                      Clock       Carries                                  Reset
 ================================  ==========  =======================================  =================
 ``u_core_reset``                  clk_core    release of ``rst_core_n``                cleared by
                                                                                        ``rst_core_n``
+``u_core_reg_reset``              clk_reg     release of ``rst_core_n`` to the         cleared by
+                                              register front end                       ``rst_core_n``
 ``u_reg_reset``                   clk_reg     release of ``rst_reg_n``                 cleared by
                                                                                        ``rst_reg_n``
 ``u_regs.u_request_sync``         clk_core    request from the front end               none
-``u_regport.u_acknowledge_sync``  clk_reg     acknowledge from the core                none
+``u_regport.u_acknowledge_sync``  clk_reg     acknowledge from the core                cleared by the
+                                                                                       front end's copy
+                                                                                       of the core reset
 ================================  ==========  =======================================  =================
 
 Address, write enable and write data are held in ``clk_reg`` registers from
@@ -204,14 +209,21 @@ give the crossings and both reset inputs one core period
 (``set_max_delay 13.333 -ignore_clock_latency``) and no hold check.
 
 Both resets are active low and may be asserted and released independently,
-in any order. Only the two reset synchronizers reset asynchronously. The
-logic behind them resets synchronously, so the clock of the domain must run
-while its reset is low, for at least two cycles. The top's logic takes the
-reset at the first ``clk_core`` edge after ``rst_core_n`` falls, and the
-partitions one edge later through a register beside each partition. After
-``rst_core_n`` rises, the top's internal reset rises at the second edge and
-the partitions' at the third. ``rst_reg_n`` acts on the front end in the same
-way, without the partition stage.
+in any order. Only the three reset synchronizers and the acknowledge
+synchronizer reset asynchronously. The logic behind them resets
+synchronously, so the clock of the domain must run while its reset is low,
+for at least two cycles. The top's logic takes the reset at the first
+``clk_core`` edge after ``rst_core_n`` falls, and the partitions one edge
+later through a register beside each partition. After ``rst_core_n`` rises,
+the top's internal reset rises at the second edge and the partitions' at the
+third. ``rst_reg_n`` acts on the front end in the same way, without the
+partition stage.
+
+The front end's copy of the core reset is asserted as soon as ``rst_core_n``
+falls and released at the second ``clk_reg`` edge after it rises. While the
+copy is asserted the front end takes no acknowledge from the core and keeps
+its request up, so ``clk_reg`` must run after a core reset before a register
+access can complete.
 
 ==============================  ===============================  ===============================
 Seen at the ports               ``rst_core_n`` alone             ``rst_reg_n`` alone
@@ -227,11 +239,15 @@ input register, delay line      not reset, they and the          unchanged
 bank and table contents         kept, and a bank write due at    kept
                                 the first ``clk_core`` edge in
                                 reset is still made
-register access in progress     carried out again from the       abandoned by the core, or
-                                start after the reset            completed without an
-                                                                 acknowledge at the port
-``reg_ack``, ``reg_rdata``      unchanged until the access       zero
-                                completes
+register access in progress     before ``reg_ack`` rises:        abandoned by the core, or
+                                carried out after the reset,     completed without an
+                                from the start, and              acknowledge at the port
+                                acknowledged then. After
+                                ``reg_ack`` has risen: nothing
+                                is repeated
+``reg_ack``, ``reg_rdata``      no rise while the core is in     zero
+                                reset, otherwise as in any
+                                transfer
 request while in reset          held, carried out after the      ignored, no acknowledge
                                 reset
 ==============================  ===============================  ===============================
