@@ -404,7 +404,8 @@ No item of the sign-off is open in ``signoff/pending``. The flat timing
 of the top with its four partitions reads +0.017 ns of hold at ff in both
 modes at the top (``u_tracker``) and +0.066 ns inside the partitions, and
 +0.583 ns of setup at ss (``scan_in[3]`` into ``u_corr3``), in the d9c6e1d
-run.
+run. That run's flat timing read one extraction of each level, made with
+nominal RC, at both corners.
 
 Rebuilding the views
 --------------------
@@ -416,6 +417,13 @@ both levels and the project's own checks on the same databases. The
 timing views come in three corners (ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95) and the constraints in two modes (func and shift).
 
+Each routed level, the partition included, is extracted with the PDK's
+OpenRCX rules at max RC for ss, nominal RC for tt and min RC for ff. Each
+corner's Liberty view is characterized from that corner's SPEF, in a
+session of its own. Flat timing (``make flat-timing``) reads the netlists
+and per-corner SPEFs of both levels, at ss with max RC for setup and at ff
+with min RC for hold.
+
 ================================  ====================================================  =======================
 View                              Contents                                              Built from
 ================================  ====================================================  =======================
@@ -424,13 +432,15 @@ top GDS                           ``xcorr_top`` with the partitions' and the SRA
 top LEF abstract                  outline, 176 signal pins, ``VDD`` and ``VSS`` on      final top database
                                   met5, obstructions over the L
 top Liberty                       one timing model per corner                           final top database and
-                                                                                        its extraction
+                                                                                        its SPEF of that corner
 top netlist                       final Verilog, with and without supply pins           final top database
-top SPEF                          one per corner                                        final top database
+top and partition SPEF            one per corner and level                              extraction of each
+                                                                                        level's final database
 top SDC                           func and shift, one per corner, budgets against the   ``constraints/`` and the
                                   clock pins                                            final top's clock
                                                                                         arrivals
 partition LEF and Liberty         ``xcorr_corr`` abstract, one timing model per corner  ``make abstract-corr``
+                                  from that corner's SPEF
 partition budgets                 port budgets of ``xcorr_corr`` per mode               ``signoff/xcorr_corr.toml``
 pin order                         each top pin with its edge, layer and position        placed pins of the
                                                                                         final top
