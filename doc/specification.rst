@@ -350,12 +350,13 @@ set.
 A window is written unless its first sample is captured while FREEZE is 1 and
 eight windows have been written since the last release or core reset. A window
 with writes enabled counts as written from the edge that captures its first
-sample, and a window already started is written in full. The first freeze after eight or more
-written windows therefore acts on the next window to start. A FREEZE set
-earlier stops the bank writes only once eight consecutive windows have been
-written, so a window whose decision set it, if it started after the last
-release or core reset, is among the eight. Windows written after FREEZE is set
-get their engine passes as usual and can issue decisions and records.
+sample, and a window already started is written in full. The first freeze
+after eight or more written windows therefore acts on the next window to
+start. A FREEZE set earlier stops the bank writes only once eight consecutive
+windows have been written, so a window whose decision set it, if it started
+after the last release or core reset, is among the eight. Windows written
+after FREEZE is set get their engine passes as usual and can issue decisions
+and records.
 
 FROZEN is set when FREEZE is 1, eight windows have been written since the last
 release or core reset, and no window with writes enabled is still short of its
