@@ -53,10 +53,10 @@ Register port transfer
 4. The controller may raise the next request in any later cycle. The port
    starts it after the previous access has fully closed inside the block.
 
-A write takes effect once, before its acknowledge. Accesses are carried out in
-the order requested. The time to the acknowledge depends on the crossing and,
-for snapshot reads and held table writes, on the engine, so no bound is given
-beyond those of the Register map.
+A write takes effect before ``reg_ack`` rises and is never repeated after it.
+Accesses are carried out in the order requested. The time to the acknowledge
+depends on the crossing and, for snapshot reads and held table writes, on the
+engine, so no bound is given beyond those of the Register map.
 
 Address map
 -----------
@@ -91,7 +91,8 @@ Address  Name            Access  Reset        Fields
 0x07     DIR_MASK        RW      0            [15:0] bit d keeps direction d of the set in use from firing
                                               (from release 1.1)
 0x08     STATUS          RO/W1C  0            [0] FROZEN, [1] SWITCH_PENDING, [2] TABLE_REFUSED (write 1
-                                              to clear), [3] ENGINE_ACTIVE, [4] FRAMING
+                                              to clear), [3] ENGINE_ACTIVE, [4] FRAMING, 1 while a window
+                                              is in progress
 0x09     WINDOW_COUNT    RO      0            [15:0] windows started since reset
 0x0A     LAST_WRITTEN    RO      0            [15:0] number of the newest window in the banks, [16] valid
 0x0B     FRAMING_ERRORS  RO/WC   0            [15:0] framing errors, saturating; any write clears
@@ -130,6 +131,8 @@ Word ``0x8000 + 256 b + {slot[2:0], pair_slot[1:0], word[2:0]}`` holds window
 slot ``slot``, local pair ``(b - pair_slot) mod 7`` of partition ``pair_slot``,
 with lag index ``2 word`` in bits 15:0 and ``2 word + 1`` in bits 31:16. Words
 ``WORDS`` to 7 of each pair slot are never written and read undefined data.
+Window ``W`` is stored in slot ``W mod 8``. While FROZEN is 1 the slots hold
+exactly the windows LAST_WRITTEN - 7 to LAST_WRITTEN.
 
 Requests that meet
 ------------------
@@ -146,7 +149,8 @@ table write and engine read, around a set switch       by the table rules of the
                                                        set that the engine reads
 table read and engine read                             both carried out
 write of DELAY, SET or PAIR_MASK while windows run     taken by the next window to start, together, with a
-                                                       restart of statistics and warm-up
+                                                       restart of statistics and warm-up if the write changed
+                                                       the value
 write of K, AVG_SHIFT, WARMUP while windows run        K and AVG_SHIFT act on the next decision processed;
                                                        WARMUP at the next restart
 DIR_MASK write meeting a decision of that direction    the decision reads DIR_MASK at tracker stage 4
@@ -159,8 +163,15 @@ DIR_MASK write while frozen (from release 1.1)         carried out at once like 
                                                        decision whose stage 4 loads after the write, those
                                                        after the release included
 RUN cleared in a window                                the window completes and is processed, then framing stops
-FREEZE set, by write or by a firing decision           windows started afterwards are not written; FROZEN rises
-                                                       after the last bank write of the windows already started
+FRAMING_ERRORS write meeting a framing error           an error is counted at the edge after the one that
+                                                       captures its sample, so a write loaded at ``C4``
+                                                       (specification, Register port) keeps the errors of
+                                                       samples captured at ``C4 - 1`` and later
+FREEZE set, by write or by a firing decision           windows started afterwards are written only until eight
+                                                       have been written since the last release or core reset
+                                                       (specification, Freeze), and those written give decisions
+                                                       and records as usual; FROZEN rises after the last bank
+                                                       write of the windows written
 FREEZE cleared (release)                               FROZEN falls at once; the next window to start is written
 snapshot read while not frozen                         carried out; the word may belong to any window that the
                                                        slot held at the time
@@ -168,6 +179,7 @@ request while ``rst_reg_n`` is low                     ignored, no acknowledge
 request while ``rst_core_n`` is low                    held until the core leaves reset, then carried out
 ``rst_reg_n`` during an access                         the core abandons it or completes it; the next request
                                                        waits until the core's acknowledge has fallen
-``rst_core_n`` during an access                        the access is carried out after the reset, from the start
-``rst_core_n`` after an acknowledge                    nothing is repeated
+``rst_core_n`` before ``reg_ack`` rises                the access is carried out after the reset, from the start,
+                                                       and acknowledged then
+``rst_core_n`` after ``reg_ack`` has risen             nothing is repeated
 =====================================================  =========================================================

@@ -139,9 +139,10 @@ Input stage and framing
 
 ``smp_data`` and ``smp_win`` are registered every cycle. The framing logic gives
 each captured sample an index in its window. When no window is in progress, a
-sample with ``smp_win`` high while RUN is 1 starts a window and gets index 0.
-The index then counts to 63. After index 63 the next sample starts a new window
-if RUN is 1, whether ``smp_win`` is high or not. If RUN is 0, framing stops and
+sample with ``smp_win`` high while RUN, as loaded before the edge that captures
+the sample, is 1 starts a window and gets index 0. The index then counts to 63.
+After index 63 the next sample starts a new window if RUN, taken in the same
+way, is 1, whether ``smp_win`` is high or not. If RUN is 0, framing stops and
 the next strobe with RUN at 1 starts again.
 
 A framing error is a strobe on a sample with an index other than 0, or a missing
@@ -149,6 +150,9 @@ strobe on a sample that starts a window by the count. Each one adds 1 to
 FRAMING_ERRORS, which saturates at 65,535. The strobe is otherwise ignored, so
 every window is exactly 64 samples and the engine's schedule never slips. A
 strobe while no window is in progress and RUN is 0 is ignored and is no error.
+An error is counted at the edge after the one that captures its sample, so a
+write to FRAMING_ERRORS loaded at ``C4`` (see Register port) keeps the errors
+of samples captured at ``C4 - 1`` and later.
 
 The delay line of channel ``c`` has 16 taps. Tap 0 is the input register and tap
 ``t`` holds the sample captured ``t`` cycles earlier, so the delayed stream is
@@ -163,10 +167,11 @@ Windows and their tags
 Windows are numbered from 0 after reset, in 16 bits. Window ``W`` uses bank slot
 ``W mod 8``. At the edge that captures its first sample a window takes a tag:
 
-* its write enable, which is the inverse of FREEZE before that edge,
+* its write enable, which is 0 only if FREEZE before that edge is 1 and eight
+  windows have been written since the last release or core reset (see Freeze),
 * the table set (SET) and the pair mask (PAIR_MASK) for its engine pass,
-* a restart flag, set if a write since the previous window start changed DELAY,
-  SET or PAIR_MASK.
+* a restart flag, set if a write since the previous window start gave DELAY,
+  SET or PAIR_MASK a new value, even if a later write restored it.
 
 The delays, the set and the mask of a window therefore always belong together.
 K, AVG_SHIFT and WARMUP are read by the tracker as they stand.
@@ -260,7 +265,9 @@ flight whose pass has not begun, and differs from the set in use. SWITCH_PENDING
 shows that a pending set exists. While the engine is idle, the set in use
 follows SET at once, so a set change never stays pending without a window.
 
-A register write to table set ``X`` is handled as follows.
+A register write to table set ``X`` is handled as follows. The write is judged
+on the state before ``C4`` (see Register port), and a held write again at every
+edge until it is released.
 
 =====================================  ==========================================
 Condition                              Outcome
@@ -268,7 +275,7 @@ Condition                              Outcome
 engine idle                            written at once
 X is the set in use, a set is pending  held, with its acknowledge, until X is no
                                        longer in use or the engine is idle, then
-                                       written
+                                       judged again by this table
 X is the set in use, nothing pending   refused
 X is a pending set                     refused
 any other set                          written at once
@@ -315,10 +322,11 @@ Statistics and warm-up restart when a window with the restart flag reaches the
 engine, and after reset. The restart stays pending through passes over slots
 that were not written, and is applied by the first pass over a written slot: in
 that pass every direction starts from ``m = a = 0``, and the warm-up count is
-loaded from WARMUP as it stands at ``A0``. Each pass over a written slot then takes ``enabled`` as
-warm-up count = 0 for all its decisions, after which a non-zero count falls by
-one. Passes over slots that were not written neither update statistics nor
-count as warm-up, so a freeze cannot use up the warm-up.
+loaded from WARMUP as it stands at ``A0``. Each pass over a written slot then
+takes ``enabled`` as warm-up count = 0 for all its decisions, after which a
+non-zero count falls by one. WARMUP_LEFT shows the count after that decrement
+from the pass's ``A0``. Passes over slots that were not written neither update
+statistics nor count as warm-up, so a freeze cannot use up the warm-up.
 
 Trigger record
 --------------
@@ -333,16 +341,26 @@ Freeze
 ------
 
 FREEZE can be set by a register write, or by the first firing decision while
-AUTO_FREEZE is 1, at the edge of that decision's record. A decision of a
-direction masked by DIR_MASK does not fire, so it never sets FREEZE (from
-release 1.1). It is cleared only by a
-register write of 0 (release). A firing decision at the edge of a release keeps
-FREEZE set. A window whose first sample is captured while
-FREEZE is 1 is not written, so the eight stored windows stay readable. Windows
-already started are written in full.
+AUTO_FREEZE, as loaded before the record edge, is 1, at the edge of that
+decision's record. A decision of a direction masked by DIR_MASK does not fire,
+so it never sets FREEZE (from release 1.1). It is cleared only by a register
+write of 0 (release). A firing decision at the edge of a release keeps FREEZE
+set.
 
-FROZEN is set when FREEZE is 1 and no window with writes enabled is still short
-of its last bank write. LAST_WRITTEN then holds the number of the newest stored
+A window is written unless its first sample is captured while FREEZE is 1 and
+eight windows have been written since the last release or core reset. A window
+with writes enabled counts as written from the edge that captures its first
+sample, and a window already started is written in full. The first freeze
+after eight or more written windows therefore acts on the next window to
+start. A FREEZE set earlier stops the bank writes only once eight consecutive
+windows have been written, so a window whose decision set it, if it started
+after the last release or core reset, is among the eight. Windows written
+after FREEZE is set get their engine passes as usual and can issue decisions
+and records.
+
+FROZEN is set when FREEZE is 1, eight windows have been written since the last
+release or core reset, and no window with writes enabled is still short of its
+last bank write. LAST_WRITTEN then holds the number of the newest stored
 window, and snapshot reads return exactly the windows LAST_WRITTEN - 7 to
 LAST_WRITTEN. FROZEN falls at release.
 
@@ -366,12 +384,13 @@ what the core is carrying out. The front end raises a request only after the
 synchronized acknowledge from the core has been low for two consecutive
 ``clk_reg`` cycles, and it drops the request when it sees the acknowledge.
 
-The front end raises the request at the first ``clk_reg`` edge at which ``reg_req`` is high,
-no acknowledge is pending and the synchronized acknowledge has been low for two
-cycles. The core synchronizes the request in two stages. Counting ``C1`` as the first
-``clk_core`` edge at which the first stage captures a raised request, the
-second stage holds it from ``C2``, the core loads address, write enable and
-write data at ``C3``, and a write to a control register is loaded at ``C4``.
+The front end raises the request at the first ``clk_reg`` edge at which
+``reg_req`` is high, no acknowledge is pending and the synchronized acknowledge
+has been low for two cycles. The core synchronizes the request in two stages.
+Counting ``C1`` as the first ``clk_core`` edge at which the first stage
+captures a raised request, the second stage holds it from ``C2``, the core
+loads address, write enable and write data at ``C3``, and every write in
+0x0000 to 0x00FF, STATUS and FRAMING_ERRORS included, is loaded at ``C4``.
 
 The core synchronizes the request, loads address, write enable and write data
 into its own registers, carries out the access and raises its acknowledge with
@@ -379,6 +398,14 @@ the read data held in a register that ``rst_core_n`` does not clear. It drops th
 acknowledge when the synchronized request falls. If the synchronized request
 falls before the access is acknowledged, the core abandons it without an
 acknowledge. A write that has already taken effect stays in effect.
+
+The front end keeps its own copy of the core reset in ``clk_reg``. The copy is
+asserted as soon as ``rst_core_n`` falls and released at the second ``clk_reg``
+edge after ``rst_core_n`` rises. While it is asserted, the acknowledge
+synchronizer is held cleared, so the front end takes no acknowledge and keeps
+its request to the core up. The core's request synchronizer is not reset, so
+after its reset the core carries the access out again from the start, and the
+front end acknowledges from that run only.
 
 Clocks, resets and modes
 ------------------------
@@ -391,13 +418,15 @@ clk_reg    ``clk_reg``   40 ns (25 MHz)        register port front end
 =========  ============  ====================  =====================================
 
 The clocks are asynchronous. The only crossings are the request and acknowledge
-synchronizers and the held address, data and read-data registers that they
-qualify.
+synchronizers, the held address, data and read-data registers that they
+qualify, and the core reset's copy in ``clk_reg`` (see Register port).
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low, and each is
-released through a two-stage synchronizer in its own domain. Each must be held
-low for at least two cycles of its clock. The partitions take the core reset
-from the synchronizer through one register near each partition.
+released through a two-stage synchronizer in its own domain. ``rst_core_n``
+also enters a second two-stage reset synchronizer, in ``clk_reg``, which gives
+the front end its copy of the core reset. Each reset must be held low for at
+least two cycles of its clock. The partitions take the core reset from the
+synchronizer through one register near each partition.
 
 =============================  ==========================================  ==========================================
 Effect                         ``rst_core_n`` alone                        ``rst_reg_n`` alone
@@ -405,11 +434,18 @@ Effect                         ``rst_core_n`` alone                        ``rst
 control registers, DIR_MASK    to reset values                             unchanged
 framing, windows in flight     stopped and lost, count 0                   unchanged
 written flags, statistics      cleared, restart pending                    unchanged
-banks and table contents       unchanged                                   unchanged
+input register, delay line     not reset, they and the partitions' sample  unchanged
+                               histories keep taking samples
+banks and table contents       unchanged, and a bank write due at the      unchanged
+                               first ``clk_core`` edge in reset is still
+                               made
 ``trg_`` outputs               zero                                        unchanged
-register access in progress    carried out again after the reset           abandoned by the core, or completed
-                                                                           without effect on the port
-``reg_ack``, ``reg_rdata``     unchanged until the access completes        zero
+register access in progress    before ``reg_ack`` rises: carried out       abandoned by the core, or completed
+                               after the reset, from the start, and        without effect on the port
+                               acknowledged then. After ``reg_ack`` has
+                               risen: nothing is repeated
+``reg_ack``, ``reg_rdata``     no rise while the core is in reset,         zero
+                               otherwise as in any transfer
 core read-data register        unchanged                                   unchanged
 =============================  ==========================================  ==========================================
 
