@@ -64,7 +64,9 @@
       "+test=registers +seed=7",
       "+test=tracker +seed=8",
       "+test=modes +seed=9",
-      "+test=dir_mask +seed=10"
+      "+test=dir_mask +seed=10",
+      "+test=reset_access +seed=11",
+      "+test=second_freeze +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -125,6 +125,7 @@ package xcorr_model;
 
     // status
     bit frozen;
+    int written_since_release;
     bit table_refused;
     bit [15:0] window_count;
     bit [15:0] last_written;
@@ -217,6 +218,7 @@ package xcorr_model;
       mask_scheduled = 1'b0;
       config_changed = 1'b0;
       frozen = 1'b0;
+      written_since_release = 0;
       table_refused = 1'b0;
       window_count = '0;
       last_written = '0;
@@ -353,7 +355,9 @@ package xcorr_model;
       w.number = window_count;
       window_count++;
       w.first_cycle = cycle;
-      w.write_enable = !freeze;
+      w.write_enable = !(freeze && written_since_release >= SLOTS);
+      if (w.write_enable && written_since_release < SLOTS)
+        written_since_release++;
       w.set = set_register;
       w.mask = mask_register;
       w.restart = config_changed;
@@ -619,7 +623,7 @@ package xcorr_model;
       foreach (windows[i])
         if (windows[i].write_enable && (!windows[i].closed || cycle - windows[i].last_cycle < LAST_WRITE))
           busy = 1'b1;
-      frozen = freeze && !busy;
+      frozen = freeze && written_since_release >= SLOTS && !busy;
     endfunction
 
     function bit records_pending();
@@ -666,6 +670,24 @@ package xcorr_model;
       return limit;
     endfunction
 
+    // the newest window of that number, in flight or finished
+    function window_entry find_window(int number);
+      for (int i = windows.size() - 1; i >= 0; i--)
+        if (int'(windows[i].number) == number)
+          return windows[i];
+      if (finished.exists(number))
+        return finished[number];
+      return null;
+    endfunction
+
+    // the word that window w writes to a bank at {pair_slot, word}
+    function bit [31:0] stored_word(window_entry w, int bank, int pair_slot, int word);
+      int k = (bank - pair_slot + BANKS) % BANKS;
+      bit [15:0] low = 16'(w.lag_value[pair_slot][k][2 * word]);
+      bit [15:0] high = (2 * word + 1 < LAGS) ? 16'(w.lag_value[pair_slot][k][2 * word + 1]) : 16'h0000;
+      return {high, low};
+    endfunction
+
     function bit idle();
       return windows.size() == 0 && !in_window;
     endfunction
@@ -679,6 +701,8 @@ package xcorr_model;
     function void register_write(bit [15:0] address, bit [31:0] data);
       case (address)
         REG_CTRL: begin
+          if (freeze && !data[1])
+            written_since_release = 0;
           run = data[0];
           freeze = data[1];
           auto_freeze = data[2];

@@ -16,7 +16,8 @@ module xcorr_tb;
     DATA_ZERO,
     DATA_NOISE,
     DATA_CONSTANT,
-    DATA_ALTERNATE
+    DATA_ALTERNATE,
+    DATA_SPARSE
   } data_mode_t;
 
   // ports
@@ -134,11 +135,19 @@ module xcorr_tb;
     end
   end
 
+  // a longer low phase moves clk_reg against clk_core
+  realtime reg_slip = 0;
+
   initial begin
     #(reg_phase);
     forever begin
       clk_reg = ~clk_reg;
       #(REG_PERIOD / 2.0);
+      if (!clk_reg && reg_slip > 0) begin
+        #(reg_slip);
+        reg_phase += reg_slip;
+        reg_slip = 0;
+      end
     end
   end
 
@@ -192,6 +201,7 @@ module xcorr_tb;
         end
         DATA_CONSTANT: value = -8;
         DATA_ALTERNATE: value = sample_number % 2 == 1 ? 7 : -8;
+        DATA_SPARSE: value = sample_number % 2 == 1 ? random_range(0, noise_level) : 0;
         default: value = 0;
       endcase
       if (value > 7)
@@ -252,6 +262,9 @@ module xcorr_tb;
   longint core_reset_cycle = -1000;
 
   // register access under way, as the model sees it
+  realtime access_request_time = 0;
+  realtime ack_rise_time = -1;
+  realtime core_fall_time = -1;
   bit watch_active = 1'b0;
   bit [15:0] watch_address = '0;
   bit watch_unknown = 1'b0;
@@ -275,6 +288,26 @@ module xcorr_tb;
     watch_values.push_back(value);
   endfunction
 
+  function automatic bit access_acknowledged();
+    return ack_rise_time > access_request_time;
+  endfunction
+
+  // an access that the core reset meets before reg_ack rises starts again
+  // after the reset
+  function automatic void restart_access();
+    if (access_acknowledged())
+      return;
+    if (watch_active) begin
+      watch_values.delete();
+      watch_unknown = 1'b0;
+    end
+    if (table_pending) begin
+      table_first = model.table_outcome(table_pending_address);
+      table_changed = 1'b0;
+      table_release = -1;
+    end
+  endfunction
+
   function automatic void core_edge();
     table_outcome_t outcome;
     if (test_mode)
@@ -286,10 +319,12 @@ module xcorr_tb;
       lead_in = LEAD_IN;
       start_request = 1'b0;
       trg_checking = 1'b1;
+      restart_access();
     end else if (core_release_wait > 0) begin
       model.reset_step();
       core_reset_cycle = model.cycle;
       core_release_wait--;
+      restart_access();
     end else begin
       model.step(smp_data, smp_win);
     end
@@ -315,9 +350,9 @@ module xcorr_tb;
       $display("record cycle %0d window %0d dir 0x%02x fire %0b excess %0d", model.cycle, model.out_window, model.out_dir,
                model.out_fire, $signed(model.out_excess));
 
-    if (watch_active)
+    if (watch_active && !access_acknowledged())
       watch_add();
-    if (table_pending) begin
+    if (table_pending && !access_acknowledged()) begin
       outcome = model.table_outcome(table_pending_address);
       if (table_first == TABLE_HELD && outcome != TABLE_HELD && table_release < 0)
         table_release = model.cycle;
@@ -360,14 +395,37 @@ module xcorr_tb;
   int acknowledges = 0;
 
   logic reset_sampled = 1'b0;
+  logic [31:0] rdata_previous = '0;
 
   realtime port_reset_time = 0;
+
+  // The front end holds the core reset from the fall of rst_core_n to the
+  // second clk_reg edge after its rise, and no reg_ack may rise at those edges.
+  int core_reset_edges = 2;
+  bit ack_barred = 1'b0;
+  int barred_acknowledges = 0;
+
+  always @(negedge rst_core_n) begin
+    core_fall_time = $realtime;
+    if (!test_mode)
+      core_reset_edges = 0;
+  end
+
+  always @(posedge reg_ack)
+    ack_rise_time = $realtime;
 
   always @(posedge clk_reg) begin
     req_sampled <= reg_req;
     reset_sampled <= !rst_reg_n && !test_mode;
     if (!rst_reg_n)
       port_reset_time = $realtime;
+    ack_barred = !test_mode && (!rst_core_n || core_reset_edges < 2);
+    if (test_mode)
+      core_reset_edges = 2;
+    else if (!rst_core_n)
+      core_reset_edges = 0;
+    else if (core_reset_edges < 2)
+      core_reset_edges++;
   end
 
   // the port resets at the first clk_reg edge after rst_reg_n falls
@@ -386,10 +444,20 @@ module xcorr_tb;
         fail("reg_ack high while reg_req is low");
       if (reg_ack !== 1'b1 && ack_previous === 1'b1 && req_sampled === 1'b1)
         fail("reg_ack fell while reg_req is held");
+      if (reg_ack === 1'b1 && ack_previous === 1'b1 && reg_rdata !== rdata_previous)
+        fail($sformatf("reg_rdata changed from 0x%08x to 0x%08x while reg_ack is high", rdata_previous, reg_rdata));
     end
-    if (reg_checking && reg_ack === 1'b1 && ack_previous !== 1'b1)
+    if (reg_checking && reg_ack === 1'b1 && ack_previous !== 1'b1) begin
       acknowledges++;
+      checks++;
+      if (ack_barred) begin
+        barred_acknowledges++;
+        fail($sformatf("reg_ack rose at %0.3f ns with the core in reset (rst_core_n fell at %0.3f ns)",
+                       ack_rise_time, core_fall_time));
+      end
+    end
     ack_previous <= reg_ack;
+    rdata_previous <= reg_rdata;
   end
 
   // A DIR_MASK write is loaded at C4, three core edges after C1, the first
@@ -478,7 +546,6 @@ module xcorr_tb;
                               output bit [31:0] rdata, output bit done);
     int waited = 0;
     longint since;
-    int resets_before = core_resets;
     realtime requested;
     bit [31:0] candidate;
     bit known;
@@ -491,6 +558,7 @@ module xcorr_tb;
     reg_req = 1'b1;
     since = model.cycle;
     requested = $realtime;
+    access_request_time = requested;
     if (!write) begin
       watch_address = address;
       watch_values.delete();
@@ -541,10 +609,6 @@ module xcorr_tb;
       access_cycles_max = last_access_cycles;
     if (done)
       completed_accesses++;
-    // a core reset after the core may have carried out the write but before
-    // the acknowledge reached the port leaves either value
-    if (done && write && core_resets != resets_before && core_reset_time > requested + REG_PERIOD)
-      done = 1'b0;
     if (!done) begin
       if (write) begin
         interrupted_writes++;
@@ -2030,6 +2094,274 @@ module xcorr_tb;
     mask_resets();
   endtask
 
+  // rst_core_n falls in half clk_core steps from 1.5 to 5.5 clk_reg cycles
+  // after reg_req rises
+  task automatic core_reset_after_request(int step, int cycles);
+    @(posedge reg_req);
+    #(1.5 * REG_PERIOD + real'(step) * core_period / 2.0);
+    rst_core_n = 1'b0;
+    core_resets++;
+    core_reset_time = $realtime;
+    #(real'(cycles) * core_period);
+    rst_core_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  // whether the last core reset fell before the access's reg_ack rose
+  function automatic bit reset_met_access();
+    return !(ack_rise_time > access_request_time && ack_rise_time < core_fall_time);
+  endfunction
+
+  task automatic wait_core_running();
+    while (!rst_core_n || core_release_wait > 0)
+      @(core_stepped);
+    wait_core(2);
+  endtask
+
+  task automatic test_reset_access();
+    bit [31:0] rdata;
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [31:0] old_entry;
+    bit [15:0] address;
+    bit write;
+    bit done;
+    bit met;
+    int step;
+    int cycles;
+    int met_count = 0;
+    int acknowledged_count = 0;
+    int lost = 0;
+    int repeated = 0;
+    int misread = 0;
+    string when;
+
+    begin_run();
+    load_paths(0);
+
+    // DIR_MASK writes and PARAMS or PAIR_MASK reads with RUN 0
+    for (int trial = 0; trial < 120; trial++) begin
+      step = trial % 25;
+      cycles = random_range(2, 6);
+      reg_slip = real'(random_range(0, 13332)) / 1000.0;
+      wait_reg(2);
+      write = trial % 3 == 0;
+      if (write) begin
+        address = REG_DIR_MASK;
+        value = 32'(random_range(1, 65535));
+      end else if (trial % 3 == 1) begin
+        address = REG_PARAMS;
+        value = {16'd0, 8'(WORDS), 8'(LAGS)};
+      end else begin
+        address = REG_PAIR_MASK;
+        value = {4'd0, 28'(random32())};
+        if (value[27:0] == FULL_MASK)
+          value[0] = 1'b0;
+        reg_write(REG_PAIR_MASK, value);
+      end
+
+      fork
+        reg_access(write, address, write ? value : '0, rdata, done);
+        core_reset_after_request(step, cycles);
+      join
+      met = reset_met_access();
+      if (met)
+        met_count++;
+      else
+        acknowledged_count++;
+      when = $sformatf("rst_core_n fell %0.1f clk_reg cycles after reg_req for %0d clk_core cycles, %s reg_ack",
+                       1.5 + real'(step) * core_period / 2.0 / REG_PERIOD, cycles, met ? "before" : "after");
+
+      if (!write) begin
+        expected = address == REG_PAIR_MASK && met ? {4'd0, FULL_MASK} : value;
+        if (rdata != expected)
+          misread++;
+        check(rdata == expected, $sformatf("0x%04x read 0x%08x, expected 0x%08x (%s)", address, rdata, expected, when));
+      end
+
+      wait_core_running();
+      reg_read(REG_DIR_MASK, rdata);
+      expected = write && met ? value : '0;
+      if (write && rdata != expected) begin
+        if (met)
+          lost++;
+        else
+          repeated++;
+      end
+      if (write)
+        check(rdata == expected, $sformatf("DIR_MASK reads 0x%04x after a write of 0x%04x, expected 0x%04x (%s)",
+                                           rdata, value, expected, when));
+      else
+        check(rdata == expected, $sformatf("DIR_MASK reads 0x%04x after the reset (%s)", rdata, when));
+    end
+
+    // a table write refused while windows run, then met by the reset
+    for (int trial = 0; trial < 10; trial++) begin
+      reg_write(REG_CTRL, 32'h1);
+      start_windows();
+      wait_windows(int'(model.window_count) + 1);
+      address = table_address(0, random_range(0, DIRECTIONS - 1), random_range(0, PHASES - 1));
+      old_entry = model.table_word[address[7:0]];
+      value = random32();
+      if (model.table_outcome(address) != TABLE_REFUSED)
+        fail($sformatf("bench: table write 0x%04x would not be refused", address));
+      step = 2 * trial;
+      cycles = random_range(2, 6);
+      fork
+        reg_access(1'b1, address, value, rdata, done);
+        core_reset_after_request(step, cycles);
+      join
+      met = reset_met_access();
+      if (met)
+        met_count++;
+      else
+        acknowledged_count++;
+      when = $sformatf("rst_core_n fell %0.1f clk_reg cycles after reg_req for %0d clk_core cycles, %s reg_ack",
+                       1.5 + real'(step) * core_period / 2.0 / REG_PERIOD, cycles, met ? "before" : "after");
+      wait_core_running();
+      reg_read(address, rdata);
+      expected = met ? value : old_entry;
+      if (rdata != expected)
+        lost++;
+      check(rdata == expected, $sformatf("table entry 0x%04x reads 0x%08x after a refused write of 0x%08x, expected 0x%08x (%s)",
+                                         address, rdata, value, expected, when));
+      reg_read(REG_STATUS, rdata);
+      check(rdata[2] == 1'b0, $sformatf("TABLE_REFUSED set after the core reset (%s)", when));
+    end
+
+    $display("%0d accesses met by rst_core_n before reg_ack, %0d acknowledged before it", met_count, acknowledged_count);
+    $display("reg_ack rose %0d times with the core in reset, %0d writes lost, %0d repeated, %0d reads wrong",
+             barred_acknowledges, lost, repeated, misread);
+    check(met_count >= 40 && acknowledged_count >= 5, "bench: the sweep did not reach both sides of the acknowledge");
+    wait_reg(2);
+    check(acknowledges == completed_accesses, $sformatf("%0d acknowledges for %0d completed accesses", acknowledges,
+                                                        completed_accesses));
+  endtask
+
+  // Every slot must hold the window that LAST_WRITTEN names for it. With
+  // every_word clear, one word of each bank and slot is read.
+  task automatic check_slots(bit every_word);
+    bit [31:0] rdata;
+    bit [31:0] expected;
+    window_entry entry;
+    int newest;
+    int number;
+    int pair_slot;
+    int word;
+    int compared = 0;
+    int differing = 0;
+
+    reg_read(REG_LAST_WRITTEN, rdata);
+    check(rdata[16] == 1'b1, "LAST_WRITTEN is not valid while frozen");
+    newest = int'(rdata[15:0]);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      number = newest - ((newest - slot) % SLOTS + SLOTS) % SLOTS;
+      entry = number >= 0 ? model.find_window(number) : null;
+      if (entry == null) begin
+        fail($sformatf("slot %0d: LAST_WRITTEN %0d names window %0d, which never ran", slot, newest, number));
+        continue;
+      end
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int i = 0; i < (every_word ? PARTS * WORDS : 1); i++) begin
+          pair_slot = every_word ? i / WORDS : random_range(0, PARTS - 1);
+          word = every_word ? i % WORDS : random_range(0, WORDS - 1);
+          expected = model.stored_word(entry, bank, pair_slot, word);
+          reg_read(bank_address(bank, slot, pair_slot, word), rdata);
+          compared++;
+          checks++;
+          if (rdata != expected) begin
+            differing++;
+            fail($sformatf("bank %0d slot %0d pair slot %0d word %0d: seen 0x%08x, window %0d wrote 0x%08x", bank, slot,
+                           pair_slot, word, rdata, number, expected));
+          end
+        end
+    end
+    $display("frozen with LAST_WRITTEN %0d: %0d of %0d words read differ from the windows their numbers name", newest,
+             differing, compared);
+  endtask
+
+  // In set 0 one direction reads odd lags and the others add zero. Noise
+  // on odd samples alone, never negative, gives it sums of zero or less, so
+  // only a constant window fires, and AVG_SHIFT 0 forgets it two windows on.
+  // Directions 0 to 12 leave their record within the second window after it.
+  task automatic test_second_freeze();
+    int direction = random_range(0, 12);
+    int first;
+    int first_after_release;
+    int lag;
+    bit [31:0] entry;
+
+    begin_run();
+    for (int d = 0; d < DIRECTIONS; d++)
+      for (int f = 0; f < PHASES; f++) begin
+        entry = 32'hFFFFFFFF;
+        if (d == direction)
+          for (int b = 0; b < BANKS; b++) begin
+            do lag = random_range(-HALF, HALF); while (lag % 2 == 0);
+            entry[4*b +: 4] = 4'(HALF + lag);
+          end
+        reg_write(table_address(0, d, f), entry);
+      end
+    reg_write(REG_THRESHOLD_K, 32'hFF);
+    reg_write(REG_AVG_SHIFT, 32'h0);
+    reg_write(REG_WARMUP, 32'h0);
+    data_mode = DATA_SPARSE;
+    noise_level = 5;
+    reg_write(REG_CTRL, 32'h1);
+    start_windows();
+
+    // freeze after twelve windows, release in the sixth frozen window,
+    // freeze again in the second written window
+    wait_windows(12);
+    config_write(REG_CTRL, 32'h3);
+    first = int'(model.window_count);
+    wait_frozen();
+    check_slots(1'b0);
+    wait_windows(first + 6);
+    config_write(REG_CTRL, 32'h1);
+    wait_windows(first + 8);
+    config_write(REG_CTRL, 32'h3);
+    reg_check(REG_STATUS);
+    wait_frozen();
+    check_slots(1'b1);
+
+    // AUTO_FREEZE: a first trigger after ten written windows, then second
+    // triggers 4 to 9 windows after each release
+    config_write(REG_CTRL, 32'h5);
+    first_after_release = int'(model.window_count);
+    window_pattern[first_after_release + 10] = DATA_CONSTANT;
+    wait_freeze(14);
+    wait_frozen();
+    check_slots(1'b0);
+    for (int distance = 4; distance <= 9; distance++) begin
+      config_write(REG_CTRL, 32'h5);
+      first_after_release = int'(model.window_count);
+      window_pattern[first_after_release + distance - 3] = DATA_CONSTANT;
+      wait_freeze(distance + 2);
+      check(int'(model.window_count) - first_after_release == distance,
+            $sformatf("bench: FREEZE set %0d windows after the release, planned %0d", int'(model.window_count) - first_after_release,
+                      distance));
+      wait_frozen();
+      check_slots(1'b0);
+    end
+
+    // FREEZE in the third window after a core reset, which keeps the banks
+    core_reset_at(3);
+    wait_core_running();
+    reg_write(REG_CTRL, 32'h1);
+    start_windows();
+    wait_windows(3);
+    config_write(REG_CTRL, 32'h3);
+    reg_check(REG_STATUS);
+    wait_frozen();
+    check_slots(1'b0);
+    config_write(REG_CTRL, 32'h1);
+    wait_windows(int'(model.window_count) + 2);
+    stop_windows();
+    reg_check(REG_LAST_WRITTEN);
+    reg_check(REG_STATUS);
+  endtask
+
   initial begin
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hD1B54A32D192ED03);
     void'(random32());
@@ -2053,6 +2385,8 @@ module xcorr_tb;
       "tracker": test_tracker();
       "modes": test_modes();
       "dir_mask": test_dir_mask();
+      "reset_access": test_reset_access();
+      "second_freeze": test_second_freeze();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
