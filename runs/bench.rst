@@ -169,3 +169,121 @@ Mutants above, with the reasons given there; the draw and verdicts equal
 those of release 1.0's runs and of release 1.1's ECO sign-offs. Coverage
 reached 100% of lines and branches. The ten runs of the top's bench are
 listed in ``design.json``; ``test=dir_mask`` (seed 10) is the tenth.
+
+Core reset during a register access, and a second freeze
+--------------------------------------------------------
+
+Two runs were added to the top's bench, and the reference model now follows
+the outcomes of the interface's Requests that meet for ``rst_core_n`` and the
+specification's Freeze rule of eight written windows.
+
+``test=reset_access`` (seed 11) runs with RUN 0. It makes 120 accesses
+(DIR_MASK writes of non-zero values, PARAMS reads, and PAIR_MASK reads after a
+write of a non-reset value), and ``clk_reg`` is moved by 0 to 13.3 ns against
+``clk_core`` before each one. ``rst_core_n`` falls 1.5 to 5.5 ``clk_reg``
+cycles after ``reg_req`` rises, in steps of half a ``clk_core`` cycle, and
+stays low for 2 to 6 ``clk_core`` cycles. The controller holds ``reg_req``
+until ``reg_ack`` and reads DIR_MASK back once the core is out of reset. Ten
+table writes that are refused while windows run then meet the reset in the
+same way. An access that the reset meets before ``reg_ack`` rises must be
+carried out after the reset: the write reads back, a read returns the value
+after the reset, and the refused table write is written with TABLE_REFUSED
+clear. An access acknowledged before the fall must not be repeated, so
+DIR_MASK reads 0. In every run the port monitor fails a ``reg_ack`` that rises
+at a ``clk_reg`` edge from the fall of ``rst_core_n`` up to and including the
+second edge after its rise, and a ``reg_rdata`` that changes while
+``reg_ack`` is high.
+
+``test=second_freeze`` (seed 12) loads set 0 with one direction on odd lags
+and the others reading lag index 15, and drives noise on odd samples alone,
+so that only the constant windows that the run places can fire. It sets
+FREEZE after twelve windows, releases it in the sixth frozen window and sets
+it again in the second written window, then reads LAST_WRITTEN and all 1,568
+words in use of the eight slots of the seven banks. Each word is compared
+with the one that the window named by LAST_WRITTEN for that slot wrote,
+taken from the model's lag values. With AUTO_FREEZE the run then triggers
+once ten windows after a release and again 4, 5, 6, 7, 8 and 9 windows
+after each following release, and finally sets FREEZE in the third window
+after a core reset. After each of these freezes one word of every bank and
+slot is compared in the same way.
+
+=================  ===============================================  ==============
+Run                RTL before the mend (a42b81b)                    Mended RTL
+                                                                    (ae8c0bc)
+=================  ===============================================  ==============
+reset_access       fail: ``reg_ack`` rose 65 times in reset, 23     pass, none of
+                   writes lost, 12 reads wrong                      these
+second_freeze      fail: 1,357 of 1,568 words stale after the       pass, 0 words
+                   second freeze; 4, 3, 2 and 1 stale slots for     differ
+                   triggers 4 to 7 windows after a release; five
+                   slots naming no window after the core reset
+freeze             fail: FROZEN read before eight windows were      pass
+                   written
+resets             fail: ``reg_ack`` rose twice in reset            pass
+registers          fail: FROZEN read with FREEZE set and no         pass
+                   window written
+other seven runs   pass                                             pass
+=================  ===============================================  ==============
+
+The bench of commit e1d30fe was run on both RTLs with
+``signoff run signoff/xcorr_top.toml --only lock,design,bench -j 4 --out build/tbcheck``.
+On the RTL before the mend::
+
+  FAIL  bench        11 of 16 items passed, 19 s
+          fail run/test=reset_access,seed=11: BENCH FAIL, after: ERROR at 29230.238 ns (core cycle 2192): reg_ack rose at 29210.238 ns with the core in reset (rst_core_n fell at 29130.237 ns)
+          fail run/test=second_freeze,seed=12: BENCH FAIL, after: ERROR at 60436.280 ns (core cycle 4532): read 0x0008: seen 0x00000019, expected 0x00000018
+
+and among the lines of those two runs::
+
+  ERROR at 33879.219 ns (core cycle 2540): DIR_MASK reads 0x0000 after a write of 0xfec5, expected 0xfec5 (rst_core_n fell 3.5 clk_reg cycles after reg_req for 6 clk_core cycles, before reg_ack)
+  ERROR at 37440.293 ns (core cycle 2807): 0x0003 read 0x08837f93, expected 0x0fffffff (rst_core_n fell 4.3 clk_reg cycles after reg_req for 6 clk_core cycles, before reg_ack)
+  reg_ack rose 65 times with the core in reset, 23 writes lost, 0 repeated, 12 reads wrong
+  frozen with LAST_WRITTEN 39: 1357 of 1568 words read differ from the windows their numbers name
+  frozen with LAST_WRITTEN 747: 28 of 56 words read differ from the windows their numbers name
+  frozen with LAST_WRITTEN 2: 0 of 21 words read differ from the windows their numbers name
+
+The last line is the freeze after the core reset, where slots 3 to 7 name
+no window that ran and fail without a word read (their lines come after the
+40 that a run prints).
+
+On the mended RTL (``rtl/`` of ae8c0bc, unchanged at 14f757d) all twelve
+runs pass (``PASS  bench  16 of 16 items passed, 18 s``), with
+``reg_ack rose 0 times with the core in reset, 0 writes lost, 0 repeated,
+0 reads wrong`` and 0 differing words after every freeze. The two new runs
+were also built with sign-off's own Verilator command in a scratch folder
+and run with seeds 11, 12, 21, 22, 33, 44, 55, 66, 77, 88, 99 and 101. On the
+RTL before the mend every one of them failed (``reg_ack`` rose 62 to 65
+times in reset), and on the mended RTL every one passed, as did resets,
+freeze and registers with the same seeds. None of these sweeps saw a write
+acknowledged before the fall carried out again. The writes that the fault
+report counts as repeated had their ``reg_ack`` within the reset, and the
+monitor fails them there.
+
+The full run on the mended RTL was
+``signoff run signoff/xcorr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/tbfull``
+(4 min 14 s)::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  coverage     3 of 3 items passed, 36 s
+  PASS  bench        16 of 16 items passed, 52 s
+  PASS  mutants      2 of 2 items passed, 253 s
+          note: survivor 11 (all): rtl/xcorr_clkgate.sv:8: u_corr0.g_pair[0].u_pair.u_product_gate.clk inverted at pin CLK of u_tracker.g_direction[4].u_stat_gate.u_cell
+          note: survivor 96 (control): rtl/xcorr_bank.sv:40: u_regs.snap_req[2] inverted in 'snap_req && (snap_issued || snap_issue)', in the logic of u_bank2.snap_issued
+          note: survivor 109 (control): rtl/xcorr_corr_pair.sv:41: u_corr2.g_pair[3].u_pair.u_unload_gate.en stuck at 1
+
+==========================  ============  ===========  ==========
+Draw of this run            caught        survived     proved
+==========================  ============  ===========  ==========
+all modules (30)            29            1            0
+control logic (20)          18            2            0
+==========================  ============  ===========  ==========
+
+Coverage reached 100% of lines (569) and branches (219). The survivors are
+the mutants of the table in Mutants above, with the reasons given there;
+109 is the change numbered 108 in earlier draws. The twelve runs take 2.8 s
+of simulation in this run (``rtl_simulation_s``), against the 40 s of
+``design.json``, and second_freeze takes 1.2 s of it. Gate-level simulation
+was not run. A word that ``reg_rdata`` loads while the core's read-data
+register changes cannot show in RTL simulation, so the bench checks the
+value that arrives and that it holds while ``reg_ack`` is high.
