@@ -24,8 +24,8 @@ KIT := $(BUILD)/kit
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-.PHONY: all kit synth-corr floorplan-corr gplace-corr place-corr cts-corr abstract-corr route-corr final-corr \
-	synth-top floorplan-top place-top cts-top route-top fill-top final-top ci-corr check-floorplan-corr \
+.PHONY: all kit synth-corr floorplan-corr gplace-corr place-corr cts-corr abstract-corr route-corr final-corr extract-corr \
+	synth-top floorplan-top place-top cts-top route-top fill-top final-top extract-top ci-corr check-floorplan-corr \
 	check-floorplan-top check-floorplan-test guards-test ci lags-trial images signoff
 
 all: place-corr place-top
@@ -91,9 +91,26 @@ final-corr: route-corr
 	$(STAGE) $(CORR)/final.stamp $(CORR_RESULTS)/5_route.odb $(CORR_RESULTS)/5_route.sdc $(CORR_FLOW) -- \
 	  $(CORR_ORFS) do-finish do-gds
 
-# one session a corner, each with only its own Liberty loaded
-abstract-corr: final-corr
-	$(STAGE) $(CORR)/abstract.stamp $(CORR_RESULTS)/6_final.odb $(CORR_RESULTS)/6_final.spef \
+# Parasitics of a routed level, one session a corner: slow with the PDK's
+# max deck, typical with nom and fast with min.
+EXTRACT_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+EXTRACT_INPUTS := flow/lib/extract.tcl $(EXTRACT_RULES).max.calibre $(EXTRACT_RULES).nom.calibre \
+  $(EXTRACT_RULES).min.calibre $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+define extract
+rm -f $(1)/6_final_*.spef; mkdir -p $(2); \
+for corner in slow typical fast; do \
+  env ODB=$(1)/6_final.odb CORNER=$$corner OUT=$(1)/6_final_$$corner.spef \
+    $(OPENROAD) flow/lib/extract.tcl > $(2)/6_extract_$$corner.log 2>&1 || { tail -5 $(2)/6_extract_$$corner.log; exit 1; }; \
+done
+endef
+
+extract-corr: final-corr
+	$(STAGE) $(CORR)/extract.stamp $(CORR_RESULTS)/6_final.odb $(EXTRACT_INPUTS) -- \
+	  sh -c '$(call extract,$(CORR_RESULTS),$(CORR)/logs)'
+
+# one session a corner, each with only its own Liberty and parasitics loaded
+abstract-corr: extract-corr
+	$(STAGE) $(CORR)/abstract.stamp $(CORR_RESULTS)/6_final.odb $(foreach corner,slow typical fast,$(CORR_RESULTS)/6_final_$(corner).spef) \
 	  constraints/xcorr_corr.func.sdc flow/lib/abstract.tcl flow/lib/antenna_lef.sh -- \
 	  $(MAKE) --no-print-directory abstract-corr-views
 
@@ -101,7 +118,7 @@ abstract-corr: final-corr
 abstract-corr-views:
 	rm -rf $(CORR)/abstract && mkdir -p $(CORR)/abstract
 	for corner in slow typical fast; do \
-	  env ODB=$(CORR_RESULTS)/6_final.odb SPEF=$(CORR_RESULTS)/6_final.spef SDC=constraints/xcorr_corr.func.sdc \
+	  env ODB=$(CORR_RESULTS)/6_final.odb SPEF=$(CORR_RESULTS)/6_final_$$corner.spef SDC=constraints/xcorr_corr.func.sdc \
 	    CORNER=$$corner OUT=$(CORR)/abstract XCORR_ABSTRACT=1 XCORR_TEST_FREE=1 \
 	    $(OPENROAD) flow/lib/abstract.tcl > $(CORR)/abstract/$$corner.log 2>&1 || exit 1; \
 	done
@@ -165,6 +182,10 @@ final-top: fill-top
 	    env INPUT=$$in RESULTS=$(TOP_RESULTS) REPORTS_DIR=$(PROJECT_DIR)/$(TOP)/reports \
 	      EXTRA_LIBS="$(TOP_LIBS)" $(OPENROAD) flow/lib/final.tcl > $(TOP)/logs/6_final.log 2>&1 && \
 	    $(TOP_ORFS) do-gds'
+
+extract-top: final-top
+	$(STAGE) $(TOP)/extract.stamp $(TOP_RESULTS)/6_final.odb $(EXTRACT_INPUTS) -- \
+	  sh -c '$(call extract,$(TOP_RESULTS),$(TOP)/logs)'
 
 # trial synthesis of the partition at each accepted lag count, on copies of rtl/
 LAGS_TRIAL := 9 11 13

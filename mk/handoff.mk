@@ -59,7 +59,7 @@ handoff-spef: handoff-netlist handoff-partition
 	  for design in xcorr_top xcorr_corr; do \
 	    odb=$(HANDOFF_TOP_ODB); test $$design = xcorr_corr && odb=$(HANDOFF_CORR_ODB); \
 	    env ODB=$$odb CORNER=$$corner OUT=$(HANDOFF)/spef/$${design}_$$corner.spef \
-	      $(HANDOFF_OPENROAD) scripts/handoff/extract.tcl > $(HANDOFF)/spef/$${design}_$$corner.log 2>&1 || \
+	      $(HANDOFF_OPENROAD) flow/lib/extract.tcl > $(HANDOFF)/spef/$${design}_$$corner.log 2>&1 || \
 	      { tail -5 $(HANDOFF)/spef/$${design}_$$corner.log; exit 1; }; \
 	  done; \
 	  env CORNER=$$corner DESIGN=xcorr_top NETLIST=$(HANDOFF)/netlist/xcorr_top.v SPEF=$(HANDOFF)/spef/xcorr_top_$$corner.spef \
@@ -166,7 +166,7 @@ handoff-test: handoff-netlist handoff-partition
 	cat $(HANDOFF_TEST)/lef.log
 	grep -q "obstruction on met1 .* lies in the notch" $(HANDOFF_TEST)/lef.log
 	env ODB=$(HANDOFF_TOP_ODB) CORNER=slow OUT=$(HANDOFF_TEST)/xcorr_top_slow.spef \
-	  $(HANDOFF_OPENROAD) scripts/handoff/extract.tcl > $(HANDOFF_TEST)/extract.log 2>&1
+	  $(HANDOFF_OPENROAD) flow/lib/extract.tcl > $(HANDOFF_TEST)/extract.log 2>&1
 	env MODE=func CORNER=slow ODB=$(HANDOFF_TOP_ODB) SDC=constraints/xcorr_top.func.sdc SPEF=$(HANDOFF_TEST)/xcorr_top_slow.spef \
 	  SRAM_LIB=$(HANDOFF_SRAM_LIB) PARTITION_LIB=$(CORR)/abstract/xcorr_corr_slow.lib OUT=$(HANDOFF_TEST)/arrival.txt \
 	  SLACK=$(HANDOFF_TEST)/slack_signoff.txt $(HANDOFF_OPENROAD) scripts/handoff/clock_arrival.tcl > $(HANDOFF_TEST)/arrival.log 2>&1

@@ -1,4 +1,4 @@
-# one timing view a session, with only this corner's Liberty loaded
+# one timing view a session, with only this corner's Liberty and parasitics loaded
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corner $::env(CORNER)
 set liberty [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib typical sky130_fd_sc_hd__tt_025C_1v80.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $corner]

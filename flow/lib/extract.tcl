@@ -21,6 +21,7 @@ if {$cuts == 0} {
 }
 
 set rules [dict get {slow max typical nom fast min} $::env(CORNER)]
+file delete $::env(OUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
 write_spef $::env(OUT)
