@@ -97,7 +97,7 @@ EXTRACT_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 EXTRACT_INPUTS := flow/lib/extract.tcl $(EXTRACT_RULES).max.calibre $(EXTRACT_RULES).nom.calibre \
   $(EXTRACT_RULES).min.calibre $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 define extract
-rm -f $(1)/6_final_*.spef; mkdir -p $(2); \
+rm -f $(foreach corner,slow typical fast,$(1)/6_final_$(corner).spef); mkdir -p $(2); \
 for corner in slow typical fast; do \
   env ODB=$(1)/6_final.odb CORNER=$$corner OUT=$(1)/6_final_$$corner.spef \
     $(OPENROAD) flow/lib/extract.tcl > $(2)/6_extract_$$corner.log 2>&1 || { tail -5 $(2)/6_extract_$$corner.log; exit 1; }; \
@@ -259,7 +259,8 @@ images: place-corr place-top
 	openroad -python -exit flow/lib/picture.py $(TOP_RESULTS)/3_place.odb runs/xcorr_top_place.png 720
 
 # Sign-off of both levels from their final databases, then the project's
-# own checks. Every step runs, and the target fails if any step failed.
+# own checks on the databases and their parasitics. Every step runs, and
+# the target fails if any step failed.
 SIGNOFF_STEPS := \
   "signoff run signoff/xcorr_corr.toml -j 4 --record" \
   "signoff run signoff/xcorr_top.toml -j 8 --record" \
@@ -277,7 +278,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory check-floorplan-final"
 
 .PHONY: signoff check-floorplan-final
-signoff: final-corr final-top
+signoff: extract-corr extract-top
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \

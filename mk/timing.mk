@@ -2,22 +2,27 @@
 FLAT := build/flat
 FLAT_OUT ?= $(FLAT)/final
 FLAT_TOP_NETLIST ?= $(FLAT_OUT)/xcorr_top.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 FLAT_PARTITION_NETLIST ?= $(FLAT_OUT)/xcorr_corr.v
-FLAT_PARTITION_SPEF ?= $(CORR_RESULTS)/6_final.spef
 FLAT_PARTITION_ODB ?= $(CORR_RESULTS)/6_final.odb
 FLAT_SRAM_LIB ?= $(KIT)/$(SRAM).lib
 FLAT_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(if $(filter ss,$(2)),ss_100C_1v60,ff_n40C_1v95).lib
 STA := sta -no_splash -exit
+
+# parasitics by corner: ss with the max deck's, ff with the min deck's
+FLAT_TOP_SPEF_SLOW ?= $(TOP_RESULTS)/6_final_slow.spef
+FLAT_TOP_SPEF_FAST ?= $(TOP_RESULTS)/6_final_fast.spef
+FLAT_PARTITION_SPEF_SLOW ?= $(CORR_RESULTS)/6_final_slow.spef
+FLAT_PARTITION_SPEF_FAST ?= $(CORR_RESULTS)/6_final_fast.spef
+FLAT_SPEF = $(if $(filter ss,$(2)),$(FLAT_$(1)_SPEF_SLOW),$(FLAT_$(1)_SPEF_FAST))
 
 .PHONY: flat-timing layout-figures flat-timing-test
 
 # flat_sta MODE,CORNER,SCRIPT,REPORT[,SDC,PARTITION_SPEF]
 define flat_sta
 env MODE=$(1) CORNER=$(2) SDC=$(or $(5),constraints/xcorr_top.$(1).sdc) CELL_LIB=$(FLAT_CELL_LIB) \
-  SRAM_LIB=$(FLAT_SRAM_LIB) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(or $(6),$(FLAT_PARTITION_SPEF)) REPORT=$(4) \
+  SRAM_LIB=$(FLAT_SRAM_LIB) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call FLAT_SPEF,TOP,$(2)) \
+  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(or $(6),$(call FLAT_SPEF,PARTITION,$(2))) REPORT=$(4) \
   $(STA) $(3) > $(basename $(4)).log 2>&1
 endef
 
@@ -73,20 +78,20 @@ flat-timing-test: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)
 	! env TOP_ODB=$(FLAT_PARTITION_ODB) PARTITION_ODB=$(FLAT_PARTITION_ODB) REPORT=$(FLAT_TEST)/utilization.rpt \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/layout_figures.tcl > $(FLAT_TEST)/utilization.log 2>&1
 	grep -q "LAYOUT FAIL the top holds 0 partitions, not four" $(FLAT_TEST)/utilization.log
-	awk -f tests/cases/flat_partition_slow_clock.awk $(FLAT_PARTITION_SPEF) $(FLAT_PARTITION_SPEF) > $(FLAT_TEST)/slow_clock.spef
+	awk -f tests/cases/flat_partition_slow_clock.awk $(FLAT_PARTITION_SPEF_SLOW) $(FLAT_PARTITION_SPEF_SLOW) > $(FLAT_TEST)/slow_clock.spef
 	! $(call flat_sta,func,ss,scripts/clock_figures.tcl,$(FLAT_TEST)/spread.rpt,,$(FLAT_TEST)/slow_clock.spef)
 	grep "bound:" $(FLAT_TEST)/spread.log
 	grep -q "bound: flat spread, top and partition registers .*: FAIL" $(FLAT_TEST)/spread.log
 	@echo "flat timing, clock and layout figures stop on their bad inputs as they must"
 
-# clock structure bounds of the top: on the routed top with its SPEF, and
-# after the tree with placement parasitics
+# clock structure bounds of the top: on the routed top with its max-RC
+# SPEF, and after the tree with placement parasitics
 CLOCK_TREE_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(KIT)/$(SRAM).lib $(CORR)/abstract/xcorr_corr_slow.lib
 .PHONY: clock-tree clock-tree-cts
 clock-tree:
 	mkdir -p $(FLAT_OUT)
-	env ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC=constraints/xcorr_top.func.sdc \
+	env ODB=$(FLAT_TOP_ODB) SPEF=$(FLAT_TOP_SPEF_SLOW) SDC=constraints/xcorr_top.func.sdc \
 	  LIBS="$(CLOCK_TREE_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd BOUNDS=1 REPORT=$(FLAT_OUT)/clock_tree.rpt \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_tree.tcl > $(FLAT_OUT)/clock_tree.log 2>&1 || \
 	  { sed -n '/^bounds/,$$p' $(FLAT_OUT)/clock_tree.log; tail -3 $(FLAT_OUT)/clock_tree.log; exit 1; }

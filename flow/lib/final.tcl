@@ -1,4 +1,4 @@
-# Final database, DEF, netlist and SPEF of a level. The flow's own final
+# Final database, DEF and netlist of a level. The flow's own final
 # report deletes every routing obstruction before it writes the DEF, and
 # stops on those that a rectilinear die reserves for its notch (ODB-1111),
 # so this script takes its place and keeps the reserved ones.
@@ -26,7 +26,3 @@ puts "final: deleted $deleted routing obstructions, kept [llength [$block getObs
 
 write_def $results/6_final.def
 write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $results/6_final.spef
