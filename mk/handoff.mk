@@ -11,7 +11,8 @@ HANDOFF_TOP_ODB := $(TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_GDS := $(TOP_RESULTS)/6_final.gds
 HANDOFF_CORR_ODB := $(CORR_RESULTS)/6_final.odb
 HANDOFF_CORR_VIEWS := $(CORR)/abstract/xcorr_corr.lef $(foreach corner,$(HANDOFF_CORNERS),$(CORR)/abstract/xcorr_corr_$(corner).lib)
-HANDOFF_INPUTS := $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(HANDOFF_CORR_ODB) $(HANDOFF_CORR_VIEWS) $(HANDOFF_SRAM_LIB)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_RESULTS)/6_final_$(corner).spef $(CORR_RESULTS)/6_final_$(corner).spef)
+HANDOFF_INPUTS := $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(HANDOFF_CORR_ODB) $(HANDOFF_CORR_VIEWS) $(HANDOFF_SRAM_LIB) $(HANDOFF_SPEFS)
 GDS_EXPECT := --top xcorr_top --expect xcorr_corr=4 --expect $(SRAM)=8
 ASYNC_PORTS := rst_core_n rst_reg_n
 
@@ -52,16 +53,13 @@ handoff-netlist: $(HANDOFF_TOP_ODB) $(HANDOFF_CORR_ODB) $(HANDOFF_SRAM_LIB)
 	  $(HANDOFF_OPENROAD) scripts/handoff/netlist.tcl > $(HANDOFF)/netlist/xcorr_corr.log 2>&1 || { tail -5 $(HANDOFF)/netlist/xcorr_corr.log; exit 1; }
 	grep -h "left out" $(HANDOFF)/netlist/*.log
 
-# SPEF per corner for both levels, each read back on its netlist
-handoff-spef: handoff-netlist handoff-partition
+# SPEF per corner for both levels, as the flow extracted them, each read
+# back on its netlist
+handoff-spef: handoff-netlist handoff-partition $(HANDOFF_SPEFS)
 	mkdir -p $(HANDOFF)/spef
 	for corner in $(HANDOFF_CORNERS); do \
-	  for design in xcorr_top xcorr_corr; do \
-	    odb=$(HANDOFF_TOP_ODB); test $$design = xcorr_corr && odb=$(HANDOFF_CORR_ODB); \
-	    env ODB=$$odb CORNER=$$corner OUT=$(HANDOFF)/spef/$${design}_$$corner.spef \
-	      $(HANDOFF_OPENROAD) flow/lib/extract.tcl > $(HANDOFF)/spef/$${design}_$$corner.log 2>&1 || \
-	      { tail -5 $(HANDOFF)/spef/$${design}_$$corner.log; exit 1; }; \
-	  done; \
+	  cp $(TOP_RESULTS)/6_final_$$corner.spef $(HANDOFF)/spef/xcorr_top_$$corner.spef; \
+	  cp $(CORR_RESULTS)/6_final_$$corner.spef $(HANDOFF)/spef/xcorr_corr_$$corner.spef; \
 	  env CORNER=$$corner DESIGN=xcorr_top NETLIST=$(HANDOFF)/netlist/xcorr_top.v SPEF=$(HANDOFF)/spef/xcorr_top_$$corner.spef \
 	    LIBS="$(HANDOFF_SRAM_LIB) $(HANDOFF)/partition/xcorr_corr_$$corner.lib" \
 	    $(HANDOFF_STA) scripts/handoff/check_views.tcl > $(HANDOFF)/spef/check_xcorr_top_$$corner.log 2>&1 || \
@@ -153,7 +151,7 @@ handoff-notes:
 # Every hand-off check must stop on its bad input: a GDS short of one
 # partition, the LEF as OpenROAD writes it, an SDC whose budgets ignore the
 # clock arrival, and a partition SPEF that holds only the clock port's net.
-handoff-test: handoff-netlist handoff-partition
+handoff-test: handoff-netlist handoff-partition $(TOP_RESULTS)/6_final_slow.spef
 	rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
 	$(PYTHON_EXE) tests/cases/handoff_gds_drop_partition.py $(HANDOFF_TOP_GDS) $(HANDOFF_TEST)/short.gds
 	! $(PYTHON_EXE) scripts/handoff/gds_instances.py $(HANDOFF_TEST)/short.gds $(GDS_EXPECT) > $(HANDOFF_TEST)/gds.log
@@ -165,14 +163,12 @@ handoff-test: handoff-netlist handoff-partition
 	  --macro xcorr_top > $(HANDOFF_TEST)/lef.log
 	cat $(HANDOFF_TEST)/lef.log
 	grep -q "obstruction on met1 .* lies in the notch" $(HANDOFF_TEST)/lef.log
-	env ODB=$(HANDOFF_TOP_ODB) CORNER=slow OUT=$(HANDOFF_TEST)/xcorr_top_slow.spef \
-	  $(HANDOFF_OPENROAD) flow/lib/extract.tcl > $(HANDOFF_TEST)/extract.log 2>&1
-	env MODE=func CORNER=slow ODB=$(HANDOFF_TOP_ODB) SDC=constraints/xcorr_top.func.sdc SPEF=$(HANDOFF_TEST)/xcorr_top_slow.spef \
+	env MODE=func CORNER=slow ODB=$(HANDOFF_TOP_ODB) SDC=constraints/xcorr_top.func.sdc SPEF=$(TOP_RESULTS)/6_final_slow.spef \
 	  SRAM_LIB=$(HANDOFF_SRAM_LIB) PARTITION_LIB=$(CORR)/abstract/xcorr_corr_slow.lib OUT=$(HANDOFF_TEST)/arrival.txt \
 	  SLACK=$(HANDOFF_TEST)/slack_signoff.txt $(HANDOFF_OPENROAD) scripts/handoff/clock_arrival.tcl > $(HANDOFF_TEST)/arrival.log 2>&1
 	python3 scripts/handoff/integrator_sdc.py constraints/xcorr_top.func.sdc --arrival tests/cases/handoff_arrival_zero.txt \
 	  --corner slow --out $(HANDOFF_TEST)/unmoved.sdc
-	! env CORNER=slow DESIGN=xcorr_top NETLIST=$(HANDOFF)/netlist/xcorr_top.v SPEF=$(HANDOFF_TEST)/xcorr_top_slow.spef \
+	! env CORNER=slow DESIGN=xcorr_top NETLIST=$(HANDOFF)/netlist/xcorr_top.v SPEF=$(TOP_RESULTS)/6_final_slow.spef \
 	  LIBS="$(HANDOFF_SRAM_LIB) $(HANDOFF)/partition/xcorr_corr_slow.lib" SDC=$(HANDOFF_TEST)/unmoved.sdc \
 	  ASYNC_PORTS="$(ASYNC_PORTS)" ARRIVAL=$(HANDOFF_TEST)/arrival.txt SLACK=$(HANDOFF_TEST)/slack.txt \
 	  REFERENCE=$(HANDOFF_TEST)/slack_signoff.txt $(HANDOFF_STA) scripts/handoff/check_views.tcl > $(HANDOFF_TEST)/sdc.log 2>&1
