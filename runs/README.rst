@@ -47,6 +47,8 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 `xcorr_top_clock`_     top        global     n/a                n/a        n/a       718       n/a   chain 4 by leaf, 192 mm
 `xcorr_top_clock`_     top        global     n/a                n/a        n/a       0         n/a   runs of 32, 2,509 mm
 `xcorr_top_clock`_     top        repair     +0.25              0          +0.06     0         n/a   spread 1.016 ns, 299 hold
+`xcorr_top_repair`_    top        routed     +0.307             0          +0.059    n/a       n/a   a42b81b, flat per corner
+`xcorr_top_repair`_    top        routed     +0.107             0          +0.060    0         0     315,355 um2 of cells
 =====================  =========  =========  =================  =========  ========  ========  ====  ====================
 
 .. _lags_trial: lags_trial.rst
@@ -57,6 +59,7 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 .. _xcorr_top_closure: xcorr_top_closure.rst
 .. _eco_dir_mask: eco_dir_mask.rst
 .. _xcorr_top_clock: xcorr_top_clock.rst
+.. _xcorr_top_repair: xcorr_top_repair.rst
 
 The last two closure rows are the repair rounds until clean: their trial on
 the 2694928 database before its round (figures of the extraction with which

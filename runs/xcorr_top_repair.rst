@@ -1,0 +1,168 @@
+Repair: register acknowledge, second freeze and corner parasitics
+=================================================================
+
+Two RTL faults and one flow fault were mended together, and the top was
+laid out once more from synthesis on. Each RTL fault has a bench run that
+fails on the RTL before the mend and passes after it (runs/bench.rst,
+Core reset during a register access, and a second freeze).
+
+Core reset during an access
+---------------------------
+
+The core cleared its acknowledge at the first ``clk_core`` edge in reset,
+so an acknowledge raised just before ``rst_core_n`` fell lasted one core
+cycle. The front end's synchronizer caught that pulse or missed it
+depending on the phase of the two clocks, and raised ``reg_ack`` from it
+with the core in reset. The access was then lost to the reset, or carried
+out a second time once the reset ended, after its acknowledge.
+
+The front end now has its own copy of the core reset, a second
+``xcorr_sync`` (``u_core_reg_reset``) in ``clk_reg`` fed by ``rst_core_n``.
+Its output clears the acknowledge synchronizer from the fall of
+``rst_core_n`` until the second ``clk_reg`` edge after the rise, so no
+acknowledge from before the reset can pass. The request stays up, the
+core's request synchronizer is not reset, and the core carries the access
+out again from the start and acknowledges it from that run. The sign-off
+crossing list names the new synchronizer under ``rst_core_n``'s reset
+entry, and the SDC's reset exception already covers it (asynchronous
+assertion, one core period, no removal check).
+
+Second freeze within eight windows
+----------------------------------
+
+Each window took the inverse of FREEZE as its write enable, so a freeze
+set fewer than eight windows after a release (or after a core reset) left
+slots holding windows from before the earlier freeze under the numbers
+LAST_WRITTEN - 7 to LAST_WRITTEN. The scheduler now counts the windows
+written since the last release or core reset, up to eight. A window is
+left unwritten only if FREEZE is 1 and the count has reached eight, and
+FROZEN waits for the count as well as for the last bank write.
+
+Corner parasitics
+-----------------
+
+The partition's three Liberty views came from one SPEF extracted with the
+flow's nominal rules, and flat timing read the nominal SPEFs of both levels
+at ss and at ff. ``make extract-corr`` and ``make extract-top`` now extract
+each routed level once a corner with the PDK's OpenRCX decks (max for ss,
+nominal for tt, min for ff, with the cut resistances of the PDK's nominal
+technology LEF), in the hand-off's extraction script, moved to
+``flow/lib/extract.tcl``. Each partition view is written from its own
+corner's SPEF in a session of its own, flat timing, the layout figures and
+the clock-tree bounds read the SPEF of their corner, and the hand-off copies
+the same files. Extraction takes about 11 s for the partition and 23 s for
+the top, the three views 19 s.
+
+The partition arcs that moved most against the nominal views:
+
+=======  ===============================  ==========  ==========
+View     Arc                              Nominal     Per corner
+=======  ===============================  ==========  ==========
+fast     ``smp_data[5]`` hold             0.519 ns    0.555 ns
+fast     ``scan_en`` setup                2.133 ns    2.089 ns
+fast     ``scan_out`` clock to output     1.172 ns    1.158 ns
+slow     ``smp_data[5]`` setup            -0.897 ns   -0.996 ns
+slow     ``acc_data[8]`` clock to output  4.318 ns    4.374 ns
+typical  ``smp_data[5]`` hold             0.714 ns    0.764 ns
+=======  ===============================  ==========  ==========
+
+So the fast view asks up to 36 ps more hold at the sample inputs and gives
+outputs up to 14 ps earlier, which the nominal view hid from the top. On the
+routed top that ``make signoff`` built at a42b81b (whose sign-off figures
+equal those of the b645982 layout), flat timing with the nominal and with
+the per-corner SPEFs, worst slack in ns, func mode:
+
+=============================  ======  ==========  ==========
+Figure                         Corner  Nominal     Per corner
+=============================  ======  ==========  ==========
+``clk_core`` group             ss      +0.311      +0.281
+top endpoints                  ss      +0.623      +0.307
+``u_corr0`` endpoints          ss      +0.431      +0.304
+bank round trips (estimate)    ss      +3.012      +3.025
+top endpoints                  ff      +0.034      +0.059
+partition endpoints            ff      +0.066      +0.069
+bank round trips (estimate)    ff      +0.058      +0.074
+=============================  ======  ==========  ==========
+
+With the per-corner SPEFs the top's figures equal sign-off's (setup
++0.307 ns at ss, hold +0.059 ns at ff), where the nominal run had read
+0.3 ns of setup too much. The shift mode gives the same hold figures. The
+top's own clock spread at ss reads 1.074 ns with max RC against 1.016 ns
+nominal. ``make flat-timing-test`` still stops on each of its bad inputs
+for its stated reason.
+
+The repair rounds of the top's flow (``flow/lib/eco_round.tcl``) extract
+with the same three decks but without the PDK's cut resistances, so they do
+not extract exactly as sign-off does. They were left as they are.
+
+Layout of f055e26
+-----------------
+
+``make signoff THREADS=8`` ran in one go in a clean checkout of f055e26
+with an empty build (5,865 s), and ``make handoff`` after it (242 s, every
+view and check passing). The partition's layout is unchanged, since its
+RTL and flow are; the top was laid out from synthesis on with the flow of
+the release 1.2 clock structure (runs/xcorr_top_clock.rst).
+
+======================================  ===================  ======================
+Figure                                  a42b81b (b645982)    f055e26
+======================================  ===================  ======================
+partition sign-off                      PASS                 PASS (27 passed)
+top sign-off                            not a record         FAIL (26 passed)
+top setup at ss                         +0.307 ns            +0.107 ns
+top hold at ff                          +0.059 ns            +0.060 ns
+top power                               186.96 mW            187.32 mW
+top cell area                           312,530 um2          315,355 um2
+clock slew at tt                        264 ps, 6 pins       377 ps, 93 pins
+port skew at ss, ``clk_core``           within 0.5 ns        0.722 ns, 6 registers
+slew at ss, pins over 0.5 ns            26                   68
+top register spread at ss (routed)      1.016 ns             1.984 ns
+tree cells, hold cells                  488, 299             527, 603
+flat hold at ff, top and partitions     +0.034, +0.066 ns    +0.039, +0.069 ns
+flat setup at ss, ``clk_core``          +0.311 ns            +0.107 ns
+scan chains 4 and 5                     3,995 and 88         4,000 and 90
+======================================  ===================  ======================
+
+The a42b81b column is the run in the working checkout whose RTL was
+replaced by the mended RTL while its layout ran, so its layout figures
+stand but its sign-off verdict is no record; its flat timing is the nominal
+one. The f055e26 column is the clean run, with per-corner flat timing.
+There the sign-off command found no lock to compare (``lock`` N/A, the
+checkout lies outside the project's folder). The top's
+sign-off gave::
+
+  OPEN  electrical   17 of 19 items passed, 93 s
+          fail slew/func/ss_100C_1v60: 68 pins over; worst wire30369/A 0.8195 ns (at most 0.5)
+  OPEN  clocks       13 of 16 items passed, 166 s
+          fail port_skew/func/ss_100C_1v60/clk_core: 0.72159 ns (at most 0.5), u_bank3.port0_data[4]$_DFF_P_/CLK at 6.017, mean 5.295; 6 of 85 port registers over
+          fail slew/func/tt_025C_1v80: 377.19 ps (at most 150), u_engine.pass_set[0]$_DFF_P_/CLK; 93 of 4090 pins over
+  FAIL  goals        7 of 9 items passed, 0 s
+          fail power_mw: 187.32 (at most 187)
+          fail setup_slack_ns: 0.10665 (at least 0.25)
+  SIGNOFF FAIL xcorr_top (not signed off): 26 passed; failed: goals; open: clocks, electrical
+
+Every other check passed, the new crossing included (crossings, 7 of 7),
+and so did bench, coverage, mutants (29 of 30 and 18 of 20, survivors 11,
+96 and 109), gate simulation, RTL comparison and equivalence, DRC, LVS,
+antennas and IR drop (0.08%). Of the own steps, scan shift (every chain),
+flat timing (every slack positive; worst bank stage +2.728 ns at ss, an
+estimate through the SRAM's typical view, and +0.122 ns at ff), its bad inputs, the four-state check,
+register depth and bank registers passed. ``make clock-tree`` and ``make
+layout-figures`` missed their bounds, and ``make check-floorplan-final``
+failed on two loads of SRAM data pins more than 100 um from their pin.
+
+The tree itself was no worse than that of b645982: after the tree, on
+placement parasitics, ``make clock-tree-cts`` read a spread of 0.570 ns,
+509 tree cells and 229 hold cells (0.577, 481 and 223 there). Routed, 286
+free registers at tree levels 17 and 18 arrive 0.5 to 1.0 ns after the
+other free registers, the engine's gated leaves (``u_engine.tag_clk``,
+``u_engine.address_clk``) drive registers spread over several hundred um
+and break the clock slew limit, and hold repair added 602 cells. The
+repair rounds split slow nets, clock nets of the tree among them. The same
+flow on the previous RTL gave a routed spread of 1.016 ns, so the result
+moves far with small changes of the netlist. This layout is not a
+release. Its misses stand in ``signoff/pending`` with these figures.
+
+Not done here: the layout was not repaired by an ECO or a second run, the
+SRAM data loads of the floorplan check were not traced, and no flat timing
+at tt was run (``scripts/flat_load.tcl`` takes ss and ff only).

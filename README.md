@@ -12,17 +12,20 @@ macros.
 
 ![Routed top level](runs/xcorr_top_final.png)
 
-Releases 1.0 and 1.1 are signed off; release 1.2, a new top layout from
-placement on with a designed clock structure, is being built on main and
-is not signed off (Release 1.2 below). Since release 1.1, main holds its
-function in `rtl/`, `tb/` and `doc/` (the DIR_MASK register, 0x07), and
-`make signoff` builds one top, the one of release 1.2.
+Releases 1.0 and 1.1 are signed off. Main holds release 1.1's function
+with two RTL mends (a core reset during a register access, a second freeze
+within eight windows; RTL freeze and outline below), per-corner parasitics
+for the partition's views and flat timing, and the top flow of release
+1.2's clock structure. Its layout, built by `make signoff` at f055e26, is
+not signed off: the partition passes, and the top misses two goals and
+three limits that stand in `signoff/pending` (Layout of f055e26 below).
 
 | Release | Commit | Command | Verdict |
 | --- | --- | --- | --- |
 | 1.0 | 7806637 | `make signoff THREADS=8` in a clean checkout with an empty build, in one go (5,446 s); then `signoff run signoff/xcorr_corr.toml --release` and `signoff run signoff/xcorr_top.toml --release`, one after the other | SIGNOFF PASS for `xcorr_corr` and `xcorr_top`; both `--release` runs SIGNOFF PASS (runs/release.rst) |
 | 1.1 | 7ca8f4d (layout of 8f80d99; later commits change records and comments) | in a clean checkout with an empty build, `make final-corr final-top THREADS=8` at fb512e1, then `make signoff THREADS=8` at 8f80d99 (3,894 s); then `signoff run signoff/xcorr_top_eco.toml --release` | SIGNOFF PASS for `xcorr_corr`, `xcorr_top` (1.0) and `xcorr_top-dirmask` (1.1); `--release` SIGNOFF PASS (runs/release.rst, runs/eco_dir_mask.rst) |
 | 1.2 | not made | `make signoff THREADS=8` in one go from a clean checkout with an empty build, then `signoff run signoff/xcorr_top.toml --release` and `make handoff` | not run; two bounds missed on the routed top (Release 1.2 below) |
+| none (layout of main) | f055e26 | `make signoff THREADS=8` in a clean checkout with an empty build, in one go (5,865 s), then `make handoff` (242 s) | SIGNOFF PASS for `xcorr_corr`; SIGNOFF FAIL for `xcorr_top` on its goals, with clocks and electrical open; `make handoff` passes (Layout of f055e26 below) |
 
 Release 1.0 or 1.1 rebuilt today from its own commit fails the sign-off
 command's `lock` check alone: the locked bench is release 1.1's bench
@@ -33,8 +36,8 @@ those commits is as recorded.
 ## RTL freeze and outline
 
 The RTL was frozen at commit b5cbdc4. Later RTL changes need a reason
-from a report, a review or a failing test. One change came after the
-freeze: the DIR_MASK register of release 1.1 (direction fire mask at
+from a report, a review or a failing test. Two changes came after the
+freeze. The first is the DIR_MASK register of release 1.1 (direction fire mask at
 0x07, read at tracker stage 4), which release 1.1 carried as a patch
 on a copy of `rtl/`, `tb/` and `doc/` and built as an ECO on release
 1.0's layout. The patch is folded into `rtl/`, `tb/` and `doc/` since
@@ -42,7 +45,17 @@ its bench became the locked bench of the specification, so that main's
 RTL, bench and specification are release 1.1's function; the
 specification still marks DIR_MASK as from release 1.1. On the folded
 RTL the bench (14 runs, `test=dir_mask` among them), coverage and
-mutants pass (runs/bench.rst). The outline
+mutants pass (runs/bench.rst). The second mends two faults found at the
+ports, each with a bench run that fails before the mend and passes after
+it (runs/bench.rst): a core reset just after the core's acknowledge could
+let `reg_ack` rise with the core in reset, so that the acknowledged access
+was lost or carried out twice (`test=reset_access`), and a freeze set
+fewer than eight windows after a release or a core reset left slots
+holding windows from before it (`test=second_freeze`). The front end now
+takes no acknowledge while its own `clk_reg` copy of the core reset is
+asserted, and a freeze stops the bank writes only once eight windows have
+been written since the last release or core reset (specification,
+Register port and Freeze). The outline
 is fixed with it: an L whose vertices are (0, 0), (2452, 0), (2452, 1226),
 (1226, 1226), (1226, 2452) and (0, 2452) in um, with a die area of
 4,509,456 um2 (4.51 mm2). The partition is 567.64 x 707.20 um, set at 50%
@@ -59,18 +72,19 @@ of its synthesized cell area.
 | Register depth, engine address to adder register | 4 for every bank | 4 in the synthesized and the routed netlist | `scripts/register_depth.py` |
 | Address-pipe registers of each bank | 9, none shared | 9 own in every bank and the table | `scripts/bank_registers.py` |
 | Partition size | about 16,000 cells | 17,241 synthesized cells | partition sign-off |
-| Top's own size | about 12,000 cells | 15,666 synthesized cells | top sign-off |
-| Partition, setup at ss and hold at ff, extracted | no violation | +1.99 ns and +0.051 ns, both modes | partition sign-off (runs/xcorr_corr_route.rst) |
+| Top's own size | about 12,000 cells | 15,859 synthesized cells | top sign-off in `make signoff` at f055e26 |
+| Partition, setup at ss and hold at ff, extracted | no violation | +1.99 ns and +0.051 ns, both modes | partition sign-off in `make signoff` at f055e26 (runs/xcorr_corr_route.rst) |
 | Partition DRC, LVS, antennas, IR drop | clean, 1.0% | clean, 0.016% | partition sign-off |
 | Partition outline | 567.64 x 707.20 um | 401,435 um2 (goal 401,436) | partition sign-off |
-| Top, setup at ss and hold, extracted | no violation | setup +0.296 ns at ss; hold +0.098 ns at tt, +0.058 ns at ff, both modes | top sign-off in `make signoff` at 31f677a and 7806637 (runs/xcorr_top_closure.rst) |
-| Top DRC, LVS, antennas, IR drop | clean, 2.0% | clean, clean, clean, 0.103% with each partition's 21.76 mW | same run |
+| Top, setup at ss and hold, extracted | no violation | setup +0.107 ns at ss; hold +0.060 ns at ff, both modes | top sign-off in `make signoff` at f055e26 (runs/xcorr_top_repair.rst) |
+| Top DRC, LVS, antennas, IR drop | clean, 2.0% | clean, clean, clean, 0.08% with each partition's 21.76 mW | same run |
 | Top RTL comparison, equivalence, gate simulation | pass | pass | same run |
-| Top slew, capacitance, clock slew | within limits | no pin over 0.5 ns at any corner (worst 0.344 ns, an SRAM address pin); capacitance within limits; clock slew 119 ps against 150 | same run |
-| Top port skew | at most 0.5 ns | 0.197 ns at ss, 0.108 ns at tt, 0.077 ns at ff (clk_core) | same run |
-| Bank round trips, flat timing at ss | close | every stage of all seven banks positive, worst +2.908 ns (bank 6, SRAM to capture register, estimate) | `make flat-timing` in the same run |
-| Flat hold at ff | no violation | +0.017 ns (top), +0.066 ns in the partitions, both modes | `make flat-timing` in the same run |
-| Scan shift, every chain | pass | 6 chains at the top (chain 4 with 3,979 registers) and 1 in the partition pass | `make scan-shift-top` in the same run |
+| Top slew, capacitance, clock slew | within limits | slew over 0.5 ns on 68 pins at ss (worst 0.820 ns), open; capacitance within limits; clock slew 377 ps at tt on 93 pins against 150, open | same run |
+| Top port skew | at most 0.5 ns | 0.722 ns at ss on chain 4's first register (6 of 85 port registers over), open | same run |
+| Top goals: power, setup margin | at most 187.0 mW, at least +0.25 ns | 187.32 mW and +0.107 ns, open | same run |
+| Bank round trips, flat timing at ss | close | every stage of all seven banks positive, worst +2.728 ns (bank 3, SRAM to capture register, estimate), max RC | `make flat-timing` in the same run |
+| Flat hold at ff | no violation | +0.039 ns (top), +0.069 ns in the partitions, both modes, min RC | `make flat-timing` in the same run |
+| Scan shift, every chain | pass | 6 chains at the top (chain 4 with 4,000 registers, chain 5 with 90) and 1 in the partition pass | `make scan-shift-top` in the same run |
 | Outline | L, fixed at RTL freeze | 4.51 mm2 | this page |
 | Release 1.1 ECO: cells added, nets rerouted | at most 150 and 300 (set before the first ECO run) | 122 and 243; no release 1.0 cell resized or moved | ECO sign-off in `make signoff` at 8f80d99 (runs/eco_dir_mask.rst) |
 | Release 1.1: setup at ss, hold, clock slew at tt | no violation, 150 ps | +0.289 ns, +0.054 ns at ff, 119 ps | same run |
@@ -100,7 +114,7 @@ scripts cover what the command does not measure:
 | `scripts/bank_registers.py` | each bank's own address-pipe registers, none shared with another bank |
 | `scripts/scan_hops.tcl` | every chain traced from its scan input to its scan output, with its longest hops |
 | `scripts/wire_check.tcl` | no wire segment that the detailed router would read as diagonal, before each repair round's routing |
-| `scripts/handoff/*`, `scripts/pin_order.tcl` | the integrator views and their checks (`make handoff`), and a report of the GDS shapes in the notch (`gds_notch.py`, run by hand) |
+| `scripts/handoff/*`, `scripts/pin_order.tcl` | the integrator views and their checks (`make handoff`), and a report of the GDS shapes in the notch (`gds_notch.py`, run by hand); the SPEFs of the hand-off are the flow's own per-corner extraction (`flow/lib/extract.tcl`) |
 
 Each script is seen to fail on a bad input from `tests/cases/`, and fails
 when it cannot run. `scripts/wire_check.tcl` was seen to fail on a
@@ -151,10 +165,12 @@ layout change `eco/dir_mask.tcl` followed by the frozen flow's repair
 rounds (`make eco-layout`, `make eco-final`), and its sign-off
 configuration `signoff/xcorr_top_eco.toml` (name `xcorr_top-dirmask`,
 with the top's locked limits, a `[frozen]` table on release 1.0's
-database and goals on the cells added and nets rerouted). These files
-and targets are at commit 7ca8f4d; main no longer has them, since the
-patch is folded into `rtl/`, `tb/` and `doc/` and `make signoff` builds
-release 1.2.
+database and goals on the cells added and nets rerouted). They run at
+commit 7ca8f4d, where the make rules stand at `mk/eco.mk`, the
+configuration at `signoff/xcorr_top_eco.toml` and its design file at
+`designs/xcorr_top_eco.json`. Main keeps copies of all of them in `eco/`,
+outside `make signoff` and CI, since the patch is folded into `rtl/`,
+`tb/` and `doc/` and the layout of main is built anew.
 
 **Release 1.1 is signed off.** It is the layout that `make signoff`
 builds at commit 8f80d99: in a clean checkout whose build began empty
@@ -226,12 +242,42 @@ that routed top (`signoff run signoff/xcorr_top.toml -j 8`, working
 checkout) met every goal: 186.96 mW, 312,530 um2 of cells, setup
 +0.307 ns at ss, hold +0.059 ns at ff. It failed on clock slew (6 pins
 over 150 ps at tt, behind bank 6's snapshot gate) and slew (26 pins over
-0.5 ns at ss on upper tree nets), both in `signoff/pending`, and on two
+0.5 ns at ss on upper tree nets), both then in `signoff/pending`, and on two
 items that a `make signoff` run would settle and this one did not: the
 partition's report predates the folded RTL (`levels`) and
 `runs/signoff.csv` still records release 1.0's figures (`record`).
 Power by group on that run: clock network 8.00 mW (release 1.1: 16.82),
 hold cells 0.06 mW (0.18).
+
+### Layout of f055e26
+
+The layout of main is that of the RTL with its two mends (RTL freeze and
+outline) and of the flow with per-corner parasitics: each routed level is
+extracted with the PDK's max, nominal and min RC rules (`make
+extract-corr`, `make extract-top`), each partition Liberty corner is
+written from its own SPEF, and flat timing reads the SPEF of its corner at
+both levels. `make signoff THREADS=8` built it in one go in a clean
+checkout of f055e26 with an empty build (5,865 s), and `make handoff`
+passed after it, with the pin order and the LEF equal to release 1.1's.
+Later commits change records, documents and `signoff/pending` only.
+
+**It is not signed off.** `xcorr_corr` gave SIGNOFF PASS (27 passed) with
+its layout unchanged. `xcorr_top` gave SIGNOFF FAIL (26 passed): the goals
+on power (187.32 mW against 187.0) and setup margin (+0.107 ns against
++0.25; timing is met) failed, and clocks (clock slew 377 ps at tt, port
+skew 0.722 ns at ss) and electrical (slew 0.820 ns at ss on 68 pins) were
+open. Every other check passed, the new reset crossing included. Of the
+own steps, the clock-tree and flat spread bounds (1.984 ns) and the
+floorplan check of the final database (two loads of SRAM data pins over
+100 um from their pin) failed; scan shift, flat timing, the four-state
+check, register depth and bank registers passed. Each miss is a row of
+`signoff/pending` with its figure and cause, and `runs/signoff.csv` is
+that run's record. The tree itself measured as well as that of b645982
+after the tree (0.570 ns of spread, 509 tree cells, 229 hold cells); routing
+and the repair rounds then made the top's own spread 1.984 ns and added
+602 hold cells (runs/xcorr_top_repair.rst). Power by group
+(`scripts/power_groups.py` on that run): clock network 8.36 mW, hold
+cells 0.08 mW.
 
 ## Building and testing
 
@@ -256,8 +302,10 @@ partition's views) feeds a layout or a hand-off. The flow is driven by
 make:
 
     make final-corr      # partition to GDS
-    make abstract-corr   # its LEF and one Liberty view per corner
+    make extract-corr    # its SPEF per corner: max RC for ss, nominal for tt, min for ff
+    make abstract-corr   # its LEF and one Liberty view per corner, each from that corner's SPEF
     make final-top       # the top to GDS, with repair rounds on the routed top
+    make extract-top     # the top's SPEF per corner
     make signoff         # both levels, the sign-off command and the own scripts
     make handoff         # integrator views (after make signoff), pin order and LEF against release 1.1's
     make handoff-test    # each hand-off check on its bad input
