@@ -157,9 +157,20 @@ placement parasitics, ``make clock-tree-cts`` read a spread of 0.570 ns,
 free registers at tree levels 17 and 18 arrive 0.5 to 1.0 ns after the
 other free registers, the engine's gated leaves (``u_engine.tag_clk``,
 ``u_engine.address_clk``) drive registers spread over several hundred um
-and break the clock slew limit, and hold repair added 602 cells. The
-repair rounds split slow nets, clock nets of the tree among them. The same
-flow on the previous RTL gave a routed spread of 1.016 ns, so the result
+and break the clock slew limit, and hold repair added 602 cells. The late free registers sit behind
+``eco_split_buffer`` cells: the repair rounds split slow upper tree nets
+(``clkbuf_4_*_clk_core_root_regs``) with one or two ``clkbuf_16`` each,
+0.2 to 0.6 ns a stage, and nothing levels the other branches after them.
+A capture clock path read on the routed top (``report_checks
+-format full_clock_expanded``, ss, max RC) shows it::
+
+  clkbuf_4_13__f_clk_core_root_regs/X (sky130_fd_sc_hd__clkbuf_16)   0.49    5.02
+  eco_split_buffer33317/X (sky130_fd_sc_hd__clkbuf_16)               0.45    5.47
+  eco_split_buffer33600/X (sky130_fd_sc_hd__clkbuf_16)               0.53    6.00
+  clock_level1_65/X (sky130_fd_sc_hd__clkbuf_2)                      0.40    6.39
+  clkbuf_leaf_66_clk_core_root_regs/X (sky130_fd_sc_hd__clkbuf_16)   0.35    6.74
+
+The same flow on the previous RTL gave a routed spread of 1.016 ns, so the result
 moves far with small changes of the netlist. This layout is not a
 release. Its misses stand in ``signoff/pending`` with these figures.
 
