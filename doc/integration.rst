@@ -30,7 +30,7 @@ Outline and notch
 The outline was fixed at RTL freeze and does not grow. It is the polygon
 with the vertices (0, 0), (2452, 0), (2452, 1226), (1226, 1226),
 (1226, 2452) and (0, 2452), in um from the block's south-west corner. Its
-area is 4,509,456 um2 in a square of 2,452 um. The missing north-east
+area is 4,509,228 um2 in a square of 2,452 um. The missing north-east
 quarter, from (1226, 1226) to (2452, 2452), is kept for the ring buffer, so
 that the trigger record has a short way from the tracker beside the inner
 corner of the notch.

@@ -499,7 +499,7 @@ channel: 1,166.16 um. The leg depth sets the box at 2,452 um (L area
 
 The RTL was frozen with commit b5cbdc4, the last change to ``rtl/``, and the
 outline with it. The die is the polygon with the vertices below, in um from
-its south-west corner, and its area is 4,509,456 um2 (4.51 mm2). It never
+its south-west corner, and its area is 4,509,228 um2 (4.51 mm2). It never
 grows. Later RTL changes need a reason from a report, a review or a failing
 test.
 
