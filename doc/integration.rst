@@ -13,16 +13,15 @@ These notes give what the station chip's top level must provide and what it
 may assume.
 
 Unless a row names another run, layout and timing figures below are
-those of the ``make signoff`` run at commit d9c6e1d, in a clean checkout
-with an empty build, and of ``make handoff`` on the databases of that run;
-the top's closure record (Top closure, Repair rounds until clean) describes
-it. In that run both levels passed every check of the sign-off command
-except two rows of the pending list that no longer failed. With the list
-emptied, ``make signoff`` at commit 31f677a, and again at commit 7806637 on
-a new machine, each from an empty build in a clean checkout, gave SIGNOFF
-PASS at both levels with the same layout and figures, and that layout is
-release 1.0. ``make handoff`` after the 7806637 run gave the same mean
-clock arrivals and integrator budgets as below.
+those of ``make signoff THREADS=8`` at commit f055e26, in a clean checkout
+with an empty build (5,865 s), and of ``make handoff`` after it on the
+same databases (242 s). That layout carries the core reset's copy in
+``clk_reg`` and the eight-window rule for FREEZE, and both of its levels
+were extracted at max, nominal and min RC. It is not a release, and it is
+not signed off: the partition gave SIGNOFF PASS, the top SIGNOFF FAIL, and
+``make signoff`` ended on four failed steps (see Estimates and open
+items). ``make handoff`` built every view with every check passing.
+Releases 1.0 and 1.1 are described at the end of these notes.
 
 Outline and notch
 -----------------
@@ -393,19 +392,56 @@ Estimates and open items
 
 The SRAMs have a typical Liberty view only, derated by 10% at all corners.
 Figures that rest on it are estimates: timing through the SRAMs, among it
-the bank round trips of the flat timing report (worst stage +2.908 ns, bank
-6 from the SRAM to its capture register, at ss in the d9c6e1d run), the clock arrivals at the SRAM
-clock pins, and power and IR drop, which also count 6 mW for each SRAM.
+the bank round trips of the flat timing report (every stage of the seven
+banks positive, worst +2.728 ns at ss, bank 3 from the SRAM to its capture
+register), the clock arrivals at the SRAM clock pins, and power and IR
+drop, which also count 6 mW for each SRAM.
 Power comes from a simulation without cell delays and leaves glitches out.
 The port budgets, skews and the partitions' figures do not rest on the
 SRAM view.
 
-No item of the sign-off is open in ``signoff/pending``. The flat timing
-of the top with its four partitions reads +0.017 ns of hold at ff in both
-modes at the top (``u_tracker``) and +0.066 ns inside the partitions, and
-+0.583 ns of setup at ss (``scan_in[3]`` into ``u_corr3``), in the d9c6e1d
-run. That run's flat timing read one extraction of each level, made with
-nominal RC, at both corners.
+The flat timing of the top with its four partitions, with each level's
+max-RC SPEF at ss and its min-RC SPEF at ff, passed in the f055e26 run. It
+reads +0.039 ns of hold at ff in both modes at the top (``smp_data[24]``
+into the input register) and +0.069 ns inside the partitions, and
++0.107 ns of setup at ss at the top (``u_regs.access_addr[0]`` to
+``u_regs.read_data[0]``) and +0.598 ns into a partition (``scan_in[3]``
+into ``u_corr3``).
+
+The layout of that run is not signed off. The partition passed every
+check. The top passed every check that applied but three (``goals``,
+``clocks`` and ``electrical``), and four of the steps of ``make signoff``
+failed. The misses are:
+
+========================================  ==============================  ================  ===========================  ========================
+Figure                                    Step                            Bound             f055e26 run                  Pending row
+========================================  ==============================  ================  ===========================  ========================
+power on the workload at tt               top sign-off, goal              at most 187.0 mW  187.32 mW                    none
+setup margin at ss                        top sign-off, goal              at least 0.25 ns  +0.107 ns                    none
+``clk_core`` port skew at ss, func        top sign-off                    at most 0.5 ns    0.722 ns, 6 of 85 registers  ``xcorr_top:clocks``
+clock slew at tt                          top sign-off                    at most 150 ps    377 ps, 93 of 4,090 pins     ``xcorr_top:clocks``
+slew at ss, both modes                    top sign-off                    at most 0.5 ns    0.820 ns, 68 pins            ``xcorr_top:electrical``
+top registers' ``clk_core`` spread at ss  ``make clock-tree``             at most 0.6 ns    1.984 ns                     ``clock_tree``
+``clk_core`` tree cells                   ``make clock-tree``             at most 500       527                          ``clock_tree``
+hold cells                                ``make clock-tree``             at most 200       603                          ``clock_tree``
+flat spread at ss                         ``make layout-figures``         at most 0.8 ns    1.984 ns                     ``clock_figures``
+SRAM data loads over 100 um from the pin  ``make check-floorplan-final``  none              2                            none
+========================================  ==============================  ================  ===========================  ========================
+
+The worst pins are ``u_bank3.port0_data[4]`` for the port skew,
+``u_engine.pass_set[0]`` for the clock slew and ``wire30369/A`` for the
+slew. A pending row keyed by a whole check covers every item of that
+check, so the port skew is open under the ``xcorr_top:clocks`` row
+although that row's text gives only the clock slew, and the ``clock_tree``
+row still gives the tree cells as passing. The rows of ``signoff/pending``
+carry the figures of an earlier layout. The goals on power and setup
+margin have no row, so the top's verdict is FAIL, not OPEN, and the SRAM
+data loads, a check of the project's own, have none either. The command's
+``lock`` check was not applicable in the clean checkout, so that run did
+not compare the locked files. Every other step of ``make signoff``
+passed: the scan shift of both levels, flat timing and its checks on bad
+inputs, the four-state check, register depth, the banks' own address
+pipes and the scan hops.
 
 Rebuilding the views
 --------------------
