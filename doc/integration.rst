@@ -40,8 +40,8 @@ routing obstructions on every layer over the notch. No row, tap cell,
 strap, wire or filler of the block is made there. In the GDS the boundary
 layer (235/4) holds the L, and the only shapes that reach into the notch
 are the outer 0.5 um of the 42 ``trg_`` pin shapes on the met3 pin layer
-(70/16). ``scripts/handoff/gds_notch.py`` read this with KLayout on the GDS
-of the 7806637 ``make signoff`` run, over every layer and the whole
+(70/16). ``scripts/handoff/gds_notch.py``, run by hand with KLayout on the
+GDS of the f055e26 run, read this over every layer and the whole
 hierarchy: the boundary only touches the notch (no area inside), and the
 42 pin shapes reach 0.5 um into it (6.3 um2 in all); no other shape
 overlaps it. The obstruction check of the abstract below ran in
@@ -52,11 +52,12 @@ A LEF macro has a rectangular size, so the top's abstract has
 the obstructions tell the notch apart. They must cover the L on every layer
 up to met5 and leave the notch open. Note that OpenROAD's
 ``write_abstract_lef`` does not do this by itself. On the final database of
-the 16f6591 sign-off it wrote obstructions over the whole box, notch
-included, on all layers, both with and without
-``-bloat_occupied_layers``. ``make handoff`` therefore clips the
-obstructions of that abstract to the L and stops on any obstruction left in
-the notch (``scripts/handoff/lef_outline.py``). An abstract from any other
+the f055e26 run it wrote one obstruction over the whole box, notch
+included, on every layer from nwell to met5 (with
+``-bloat_occupied_layers``, as ``make handoff`` calls it), and on that of
+the 16f6591 sign-off it did the same without that option. ``make handoff``
+therefore clips the obstructions of that abstract to the L and stops on any
+obstruction left in the notch (``scripts/handoff/lef_outline.py``). An abstract from any other
 source must be checked the same way before the ring buffer is placed.
 
 To keep the notch for the ring buffer, the station chip's tools need:
@@ -78,8 +79,11 @@ Pins and pin order
 The block has 176 signal pins on three edges. Each pin shape is centred on
 the die edge, so half of it (0.5 um) lies outside the outline. The
 pin-order table among the documents, which ``make handoff`` generates,
-gives the position of every pin. ``flow/xcorr_top/pins.tcl`` spreads each group
-evenly over its span, on the tracks of the layer that crosses the edge.
+gives the position of every pin. In the f055e26 run ``make handoff`` found
+the pin order equal to that table and the top's abstract equal to release
+1.1's, line for line, so the station chip's floorplan is unchanged.
+``flow/xcorr_top/pins.tcl`` spreads each group evenly over its span, on the
+tracks of the layer that crosses the edge.
 
 ================  =============  ====  ====================  ============  ================================
 Edge              Layer, shape   Pins  Span (um)             Pitch (um)    Order
@@ -156,15 +160,15 @@ because their drops add.
 ==============  =======  ==================  ==================  =========================
 Level           Limit    VDD                 VSS                 Run
 ==============  =======  ==================  ==================  =========================
-``xcorr_top``   2.0%     0.103% (1.85 mV)    0.042% (0.756 mV)   top sign-off, d9c6e1d
-``xcorr_corr``  1.0%     0.016% (0.282 mV)   0.015% (0.262 mV)   partition sign-off
-                                                                 (Partition routing)
+``xcorr_top``   2.0%     0.078% (1.41 mV)    0.042% (0.756 mV)   top sign-off, f055e26
+``xcorr_corr``  1.0%     0.016% (0.282 mV)   0.015% (0.262 mV)   partition sign-off,
+                                                                 f055e26
 ==============  =======  ==================  ==================  =========================
 
 The top's analysis loads each of the four partition instances with the
 21.76 mW of the partition's sign-off run on the sustained workload
 (bench ``test=workload``, tt_025C_1v80) and each SRAM with 6 mW. The whole
-block draws 195.4 mW in the same run. Both analyses assume ideal supplies
+block draws 187.3 mW in the same run. Both analyses assume ideal supplies
 at the level's pin shapes, so the drop of the station chip's grid up to the
 met5 straps comes on top of them.
 
@@ -254,8 +258,10 @@ request while in reset          held, carried out after the      ignored, no ack
 No port accepts a transfer while the logic behind it is in reset. The full
 effect of each reset is in the specification (Clocks, resets and modes).
 The bench covers each reset alone in mid-transfer and an access in the
-first cycle after each reset (bench ``test=resets``, which passes at
-commit 9811489).
+first cycle after each reset (bench ``test=resets``), and a core reset
+swept across register accesses (``test=reset_access``). Both pass in the
+top's sign-off of the f055e26 run, on the RTL and on the synthesized and
+final netlists.
 
 Modes and scan
 --------------
@@ -280,15 +286,15 @@ Chain  Ports                    Clock       Registers  Contents
 =====  =======================  ==========  =========  =========================================
 0-3    ``scan_in[p]``,          clk_core    3,805      the registers of partition ``u_corr<p>``
        ``scan_out[p]``                      each
-4      ``scan_in[4]``,          clk_core    3,979      the top's ``clk_core`` registers
+4      ``scan_in[4]``,          clk_core    4,000      the top's ``clk_core`` registers
        ``scan_out[4]``
-5      ``scan_in[5]``,          clk_reg     88         the top's ``clk_reg`` registers
-       ``scan_out[5]``
+5      ``scan_in[5]``,          clk_reg     90         the top's ``clk_reg`` registers, the two
+       ``scan_out[5]``                                 stages of ``u_core_reg_reset`` among
+                                                       them
 =====  =======================  ==========  =========  =========================================
 
 The lengths are those that ``make scan-shift-top`` shifted through on the
-d9c6e1d layout (chain 4 held 3,840 on the 16f6591 layout, before the
-distribution registers were kept per partition). Chains 4 and 5 are stitched after global placement and
+f055e26 layout. Chains 4 and 5 are stitched after global placement and
 follow it, so their order is found only in the final netlist (the RTL ties
 ``scan_out[5:4]`` to 0), and it changes with each rebuild. No chain ends
 on the first stage of a synchronizer, and no chain crosses from one clock
@@ -325,24 +331,29 @@ the front end, the ring buffer and the station controller see the block's
 registers at their own clock edges. The hand-off SDC gives the same budgets
 against the clock pins, one file for each mode and corner, with that
 corner's mean arrival added to each input delay and taken from each
-output delay. At ss the sample inputs then get 11.328 ns and the record
-outputs -0.028 ns, which is what the front end and the ring buffer would
+output delay. At ss the sample inputs then get 10.595 ns and the record
+outputs 0.705 ns, which is what the front end and the ring buffer would
 have with a clock that reaches them and the block's pin at the same time:
-the block's records leave 0.028 ns after the pin's edge plus the
-6.0 ns budget.
+the block's records may leave up to 12.628 ns after the pin's edge.
 
 ============  ==============  ==============  ==============  ====================
 Mean arrival  ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    Port skew at ss
 ============  ==============  ==============  ==============  ====================
-``clk_core``  6.028 ns        3.371 ns        2.230 ns        0.197 ns (limit 0.5)
-``clk_reg``   1.687 ns        0.920 ns        0.612 ns        0.101 ns (limit 1.2)
+``clk_core``  5.295 ns        2.973 ns        1.978 ns        0.722 ns (limit 0.5)
+``clk_reg``   1.685 ns        0.931 ns        0.625 ns        0.151 ns (limit 1.2)
 ============  ==============  ==============  ==============  ====================
+
+The mean arrivals are those of the top's sign-off, and ``make handoff``
+counted the same into the hand-off SDC. The ``clk_core`` port skew at ss
+misses its limit: 6 of the 85 port registers arrive more than 0.5 ns from
+their mean, the latest 0.722 ns after it (see Estimates and open items).
+It is within the limit at tt (0.416 ns) and ff (0.284 ns).
 
 All ports are registered inside the block, at the top or in a partition,
 so the port timing does not rest on the SRAMs' view. Inside the block each partition has separate
 budgets on all its ports, 8.0 ns outside the partition in both directions
 in func (60% of the period) and 20 ns in shift. Its clock tree gives a mean
-arrival of 2.80 ns at ss (Partition routing).
+arrival of 2.80 ns at ss in the partition's sign-off.
 
 Halos and keep-outs
 -------------------
