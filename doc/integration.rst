@@ -497,8 +497,16 @@ The committed constraints place their port delays with ``at_mean_arrival``,
 which they take from the sign-off installation (``/opt/signoff/sdc.tcl``),
 so only the hand-off SDC reads in other tools.
 
-Release 1.1
------------
+Releases 1.0 and 1.1
+--------------------
+
+Release 1.0 is the layout that ``make signoff`` built at commit 7806637,
+as at 31f677a, each time in a clean checkout with an empty build, and both
+levels gave SIGNOFF PASS there. Its clock tree was left to the tree
+builder, and its flat timing read one extraction of each level at nominal
+RC. Its hand-off SDC counts from mean ``clk_core`` arrivals of 6.028 ns at
+ss, 3.371 ns at tt and 2.230 ns at ff, so views of release 1.0 or 1.1 must
+not be mixed with those of a later layout.
 
 Release 1.1 adds the direction fire mask DIR_MASK (register 0x07, read and
 write, reset 0 by ``rst_core_n``). Bit ``d`` keeps direction ``d`` of the
@@ -509,14 +517,14 @@ mask is read by the tracker's decision register at ``A0 + 14 + 4d``. A
 reset of ``clk_reg``'s domain alone leaves it as it is. Its rows in the
 register map and in "Requests that meet" are in the Snina-XCORR interface,
 and the rule in the specification's sections Noise tracker, Freeze and
-Register port.
+Register port. Later layouts keep the register.
 
 The change was made as an ECO on release 1.0's routed top. Ports, pin
 shapes, pin order, outline and the place of every release 1.0 cell are
 frozen, so the top LEF and ``doc/pin_order.csv`` are those of release 1.0
-(``make handoff`` compares both) and the station chip's floorplan does not
-change. The other views (GDS, netlists, SPEF, Liberty and the integrator
-SDC) must be taken from release 1.1's database (``make handoff`` writes
-them to ``build/handoff-1.1/``). The partitions and the SRAMs are
-unchanged. Release 1.1 is signed off at the same limits as release 1.0, with
-its own configuration and figures (README, section Release 1.1).
+and the station chip's floorplan does not change. The other views (GDS,
+netlists, SPEF, Liberty and the integrator SDC) must be taken from release
+1.1's database, which ``make handoff`` at commit 7ca8f4d wrote to
+``build/handoff-1.1/``. The partitions and the SRAMs are unchanged.
+Release 1.1 is signed off at the same limits as release 1.0, with its own
+configuration and figures (README, section Release 1.1).
