@@ -414,7 +414,7 @@ SRAM view.
 The flat timing of the top with its four partitions, with each level's
 max-RC SPEF at ss and its min-RC SPEF at ff, passed in the f055e26 run. It
 reads +0.039 ns of hold at ff in both modes at the top (``smp_data[24]``
-into the input register) and +0.069 ns inside the partitions, and
+into ``u_input.taps[384]``) and +0.069 ns inside the partitions, and
 +0.107 ns of setup at ss at the top (``u_regs.access_addr[0]`` to
 ``u_regs.read_data[0]``) and +0.598 ns into a partition (``scan_in[3]``
 into ``u_corr3``).
