@@ -538,26 +538,34 @@ structure below; releases 1.0 and 1.1 left it to the tree builder, which
 copied gates by place and balanced gated branches coarsely (1.82 ns of
 spread at ss).
 
-Figures that set the targets, at ss (release 1.1, routed, the project's
-clock figures):
+The targets below were set from release 1.1's routed tree, which clocked
+3,995 top registers on ``clk_core`` and 88 on ``clk_reg``. The figures of
+the tree's sinks, at ss on the routed top of the ``make signoff`` run at
+commit f055e26 (``make clock-tree`` and ``make layout-figures``, with the
+gate loads counted in its final netlist):
 
 =========================================  ===================================
 Figure                                     Value
 =========================================  ===================================
-top registers on ``clk_core``              3,995 (2,436 free, 1,559 behind
-                                           clock gates), 88 on ``clk_reg``
-clock gates (``xcorr_clkgate``)            40, driving 8 to 74 registers each:
-                                           16 tracker statistics gates of 52,
-                                           the tracker's stage-1 gate of 74,
-                                           7 bank snapshot gates of 32, and 16
+top registers on ``clk_core``              4,000 (2,441 free, 1,559 behind
+                                           clock gates), 90 on ``clk_reg``
+clock gates (``xcorr_clkgate``)            40 (38 on ``clk_core``), driving 8
+                                           to 74 registers each: 16 tracker
+                                           statistics gates of 52, the
+                                           tracker's stage-1 gate of 74, 7
+                                           bank snapshot gates of 32, and 16
                                            others of 8 to 49
-partition's own insertion delay            2.26 ns mean (2.16 to 2.39), the
-                                           same netlist and SPEF in all four
+partition's own insertion delay            2.41 ns mean (2.31 to 2.55) with
+                                           max RC, the same netlist and SPEF
+                                           in all four
 partition clock pins                       one a partition, on the edge that
                                            faces the top logic
 SRAM clock pins                            16 (``clk0`` and ``clk1`` of 8
                                            macros)
 =========================================  ===================================
+
+The flow aims the partition pins with an insertion delay of 2.26 ns, the
+mean that release 1.1's figures gave the partition with nominal RC.
 
 Structure of the ``clk_core`` tree:
 
@@ -592,9 +600,10 @@ Structure of the ``clk_core`` tree:
    ``clkbuf_16`` with 400 um of wire takes about 0.4 ns, so fewer, longer
    stages reach the far pins sooner. A pin's target is the middle of the
    top registers' arrivals less the partition's own insertion delay
-   (2.26 ns). When the farthest pin cannot come that early, the register
-   tree's roots are delayed by ``clkbuf_16`` stages until it can; then each
-   pin that is early gets ``clkbuf_2`` stages in front of it.
+   (2.26 ns in the flow). When the farthest pin cannot come that early,
+   the register tree's roots are delayed by ``clkbuf_16`` stages until it
+   can; then each pin that is early gets ``clkbuf_2`` stages in front of
+   it.
 6. SRAM clock pins. Each gets a leaf buffer of its own beside the pin, fed
    from the parent net of the nearest free register leaf, so that the
    macro is clocked with the registers beside it.
@@ -602,7 +611,7 @@ Structure of the ``clk_core`` tree:
    cell stands on any register's clock pin. The layout's repair rounds
    report every port register more than 0.3 ns from the mean at ss, and
    sign-off checks the port skew limit.
-8. ``clk_reg``. Its 88 registers at the south edge keep the tree builder's
+8. ``clk_reg``. Its 90 registers at the south edge keep the tree builder's
    small tree behind their own root buffer, on scan chain 5 of their own.
 9. Scan chain 4 by leaf. Once the tree is built, chain 4 is stitched
    again: its order is cut into runs of 32 registers, and inside a run the
@@ -631,10 +640,13 @@ delay cells on register clock pins         none
 =========================================  ===================================
 
 The insertion delay is set by the partitions: the farthest trunk (four
-stages, about 2.9 ns at ss) and the partition's own 2.26 ns put the top
-registers' middle near 5.2 ns at ss in the first levelled tree, against a
-mean of 6.19 ns in release 1.1. The block's insertion delay at ss and ff
-goes into the integration notes with the release.
+stages, about 2.9 ns at ss) and the partition's own insertion delay put
+the top registers' middle near 5.2 ns at ss in the first levelled tree,
+against a mean of 6.19 ns in release 1.1. On the routed top of the
+f055e26 run the partition pins are reached at 3.04 to 3.17 ns at ss and
+the top registers at 4.77 to 6.75 ns (mean 5.56 ns), so that layout
+misses the spread targets. The block's insertion delay at ss, tt and ff
+is given in the integration notes.
 
 Hold between a free and a gated register at ff: the spread at ff is about
 half that at ss, and with 5% derates on a clock path that splits at the
