@@ -13,16 +13,15 @@ These notes give what the station chip's top level must provide and what it
 may assume.
 
 Unless a row names another run, layout and timing figures below are
-those of the ``make signoff`` run at commit d9c6e1d, in a clean checkout
-with an empty build, and of ``make handoff`` on the databases of that run;
-the top's closure record (Top closure, Repair rounds until clean) describes
-it. In that run both levels passed every check of the sign-off command
-except two rows of the pending list that no longer failed. With the list
-emptied, ``make signoff`` at commit 31f677a, and again at commit 7806637 on
-a new machine, each from an empty build in a clean checkout, gave SIGNOFF
-PASS at both levels with the same layout and figures, and that layout is
-release 1.0. ``make handoff`` after the 7806637 run gave the same mean
-clock arrivals and integrator budgets as below.
+those of ``make signoff THREADS=8`` at commit f055e26, in a clean checkout
+with an empty build (5,865 s), and of ``make handoff`` after it on the
+same databases (242 s). That layout carries the core reset's copy in
+``clk_reg`` and the eight-window rule for FREEZE, and both of its levels
+were extracted at max, nominal and min RC. It is not a release, and it is
+not signed off: the partition gave SIGNOFF PASS, the top SIGNOFF FAIL, and
+``make signoff`` ended on four failed steps (see Estimates and open
+items). ``make handoff`` built every view with every check passing.
+Releases 1.0 and 1.1 are described at the end of these notes.
 
 Outline and notch
 -----------------
@@ -30,7 +29,7 @@ Outline and notch
 The outline was fixed at RTL freeze and does not grow. It is the polygon
 with the vertices (0, 0), (2452, 0), (2452, 1226), (1226, 1226),
 (1226, 2452) and (0, 2452), in um from the block's south-west corner. Its
-area is 4,509,456 um2 in a square of 2,452 um. The missing north-east
+area is 4,509,228 um2 in a square of 2,452 um. The missing north-east
 quarter, from (1226, 1226) to (2452, 2452), is kept for the ring buffer, so
 that the trigger record has a short way from the tracker beside the inner
 corner of the notch.
@@ -41,8 +40,8 @@ routing obstructions on every layer over the notch. No row, tap cell,
 strap, wire or filler of the block is made there. In the GDS the boundary
 layer (235/4) holds the L, and the only shapes that reach into the notch
 are the outer 0.5 um of the 42 ``trg_`` pin shapes on the met3 pin layer
-(70/16). ``scripts/handoff/gds_notch.py`` read this with KLayout on the GDS
-of the 7806637 ``make signoff`` run, over every layer and the whole
+(70/16). ``scripts/handoff/gds_notch.py``, run by hand with KLayout on the
+GDS of the f055e26 run, read this over every layer and the whole
 hierarchy: the boundary only touches the notch (no area inside), and the
 42 pin shapes reach 0.5 um into it (6.3 um2 in all); no other shape
 overlaps it. The obstruction check of the abstract below ran in
@@ -53,11 +52,12 @@ A LEF macro has a rectangular size, so the top's abstract has
 the obstructions tell the notch apart. They must cover the L on every layer
 up to met5 and leave the notch open. Note that OpenROAD's
 ``write_abstract_lef`` does not do this by itself. On the final database of
-the 16f6591 sign-off it wrote obstructions over the whole box, notch
-included, on all layers, both with and without
-``-bloat_occupied_layers``. ``make handoff`` therefore clips the
-obstructions of that abstract to the L and stops on any obstruction left in
-the notch (``scripts/handoff/lef_outline.py``). An abstract from any other
+the f055e26 run it wrote one obstruction over the whole box, notch
+included, on every layer from nwell to met5 (with
+``-bloat_occupied_layers``, as ``make handoff`` calls it), and on that of
+the 16f6591 sign-off it did the same without that option. ``make handoff``
+therefore clips the obstructions of that abstract to the L and stops on any
+obstruction left in the notch (``scripts/handoff/lef_outline.py``). An abstract from any other
 source must be checked the same way before the ring buffer is placed.
 
 To keep the notch for the ring buffer, the station chip's tools need:
@@ -79,8 +79,11 @@ Pins and pin order
 The block has 176 signal pins on three edges. Each pin shape is centred on
 the die edge, so half of it (0.5 um) lies outside the outline. The
 pin-order table among the documents, which ``make handoff`` generates,
-gives the position of every pin. ``flow/xcorr_top/pins.tcl`` spreads each group
-evenly over its span, on the tracks of the layer that crosses the edge.
+gives the position of every pin. In the f055e26 run ``make handoff`` found
+the pin order equal to that table and the top's abstract equal to release
+1.1's, line for line, so the station chip's floorplan is unchanged.
+``flow/xcorr_top/pins.tcl`` spreads each group evenly over its span, on the
+tracks of the layer that crosses the edge.
 
 ================  =============  ====  ====================  ============  ================================
 Edge              Layer, shape   Pins  Span (um)             Pitch (um)    Order
@@ -157,15 +160,15 @@ because their drops add.
 ==============  =======  ==================  ==================  =========================
 Level           Limit    VDD                 VSS                 Run
 ==============  =======  ==================  ==================  =========================
-``xcorr_top``   2.0%     0.103% (1.85 mV)    0.042% (0.756 mV)   top sign-off, d9c6e1d
-``xcorr_corr``  1.0%     0.016% (0.282 mV)   0.015% (0.262 mV)   partition sign-off
-                                                                 (Partition routing)
+``xcorr_top``   2.0%     0.078% (1.41 mV)    0.042% (0.756 mV)   top sign-off, f055e26
+``xcorr_corr``  1.0%     0.016% (0.282 mV)   0.015% (0.262 mV)   partition sign-off,
+                                                                 f055e26
 ==============  =======  ==================  ==================  =========================
 
 The top's analysis loads each of the four partition instances with the
 21.76 mW of the partition's sign-off run on the sustained workload
 (bench ``test=workload``, tt_025C_1v80) and each SRAM with 6 mW. The whole
-block draws 195.4 mW in the same run. Both analyses assume ideal supplies
+block draws 187.3 mW in the same run. Both analyses assume ideal supplies
 at the level's pin shapes, so the drop of the station chip's grid up to the
 met5 straps comes on top of them.
 
@@ -255,8 +258,10 @@ request while in reset          held, carried out after the      ignored, no ack
 No port accepts a transfer while the logic behind it is in reset. The full
 effect of each reset is in the specification (Clocks, resets and modes).
 The bench covers each reset alone in mid-transfer and an access in the
-first cycle after each reset (bench ``test=resets``, which passes at
-commit 9811489).
+first cycle after each reset (bench ``test=resets``), and a core reset
+swept across register accesses (``test=reset_access``). Both pass in the
+top's sign-off of the f055e26 run, on the RTL and on the synthesized and
+final netlists.
 
 Modes and scan
 --------------
@@ -281,15 +286,15 @@ Chain  Ports                    Clock       Registers  Contents
 =====  =======================  ==========  =========  =========================================
 0-3    ``scan_in[p]``,          clk_core    3,805      the registers of partition ``u_corr<p>``
        ``scan_out[p]``                      each
-4      ``scan_in[4]``,          clk_core    3,979      the top's ``clk_core`` registers
+4      ``scan_in[4]``,          clk_core    4,000      the top's ``clk_core`` registers
        ``scan_out[4]``
-5      ``scan_in[5]``,          clk_reg     88         the top's ``clk_reg`` registers
-       ``scan_out[5]``
+5      ``scan_in[5]``,          clk_reg     90         the top's ``clk_reg`` registers, the two
+       ``scan_out[5]``                                 stages of ``u_core_reg_reset`` among
+                                                       them
 =====  =======================  ==========  =========  =========================================
 
 The lengths are those that ``make scan-shift-top`` shifted through on the
-d9c6e1d layout (chain 4 held 3,840 on the 16f6591 layout, before the
-distribution registers were kept per partition). Chains 4 and 5 are stitched after global placement and
+f055e26 layout. Chains 4 and 5 are stitched after global placement and
 follow it, so their order is found only in the final netlist (the RTL ties
 ``scan_out[5:4]`` to 0), and it changes with each rebuild. No chain ends
 on the first stage of a synchronizer, and no chain crosses from one clock
@@ -326,24 +331,29 @@ the front end, the ring buffer and the station controller see the block's
 registers at their own clock edges. The hand-off SDC gives the same budgets
 against the clock pins, one file for each mode and corner, with that
 corner's mean arrival added to each input delay and taken from each
-output delay. At ss the sample inputs then get 11.328 ns and the record
-outputs -0.028 ns, which is what the front end and the ring buffer would
+output delay. At ss the sample inputs then get 10.595 ns and the record
+outputs 0.705 ns, which is what the front end and the ring buffer would
 have with a clock that reaches them and the block's pin at the same time:
-the block's records leave 0.028 ns after the pin's edge plus the
-6.0 ns budget.
+the block's records may leave up to 12.628 ns after the pin's edge.
 
 ============  ==============  ==============  ==============  ====================
 Mean arrival  ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    Port skew at ss
 ============  ==============  ==============  ==============  ====================
-``clk_core``  6.028 ns        3.371 ns        2.230 ns        0.197 ns (limit 0.5)
-``clk_reg``   1.687 ns        0.920 ns        0.612 ns        0.101 ns (limit 1.2)
+``clk_core``  5.295 ns        2.973 ns        1.978 ns        0.722 ns (limit 0.5)
+``clk_reg``   1.685 ns        0.931 ns        0.625 ns        0.151 ns (limit 1.2)
 ============  ==============  ==============  ==============  ====================
+
+The mean arrivals are those of the top's sign-off, and ``make handoff``
+counted the same into the hand-off SDC. The ``clk_core`` port skew at ss
+misses its limit: 6 of the 85 port registers arrive more than 0.5 ns from
+their mean, the latest 0.722 ns after it (see Estimates and open items).
+It is within the limit at tt (0.416 ns) and ff (0.284 ns).
 
 All ports are registered inside the block, at the top or in a partition,
 so the port timing does not rest on the SRAMs' view. Inside the block each partition has separate
 budgets on all its ports, 8.0 ns outside the partition in both directions
 in func (60% of the period) and 20 ns in shift. Its clock tree gives a mean
-arrival of 2.80 ns at ss (Partition routing).
+arrival of 2.80 ns at ss in the partition's sign-off.
 
 Halos and keep-outs
 -------------------
@@ -393,19 +403,56 @@ Estimates and open items
 
 The SRAMs have a typical Liberty view only, derated by 10% at all corners.
 Figures that rest on it are estimates: timing through the SRAMs, among it
-the bank round trips of the flat timing report (worst stage +2.908 ns, bank
-6 from the SRAM to its capture register, at ss in the d9c6e1d run), the clock arrivals at the SRAM
-clock pins, and power and IR drop, which also count 6 mW for each SRAM.
+the bank round trips of the flat timing report (every stage of the seven
+banks positive, worst +2.728 ns at ss, bank 3 from the SRAM to its capture
+register), the clock arrivals at the SRAM clock pins, and power and IR
+drop, which also count 6 mW for each SRAM.
 Power comes from a simulation without cell delays and leaves glitches out.
 The port budgets, skews and the partitions' figures do not rest on the
 SRAM view.
 
-No item of the sign-off is open in ``signoff/pending``. The flat timing
-of the top with its four partitions reads +0.017 ns of hold at ff in both
-modes at the top (``u_tracker``) and +0.066 ns inside the partitions, and
-+0.583 ns of setup at ss (``scan_in[3]`` into ``u_corr3``), in the d9c6e1d
-run. That run's flat timing read one extraction of each level, made with
-nominal RC, at both corners.
+The flat timing of the top with its four partitions, with each level's
+max-RC SPEF at ss and its min-RC SPEF at ff, passed in the f055e26 run. It
+reads +0.039 ns of hold at ff in both modes at the top (``smp_data[24]``
+into ``u_input.taps[384]``) and +0.069 ns inside the partitions, and
++0.107 ns of setup at ss at the top (``u_regs.access_addr[0]`` to
+``u_regs.read_data[0]``) and +0.598 ns into a partition (``scan_in[3]``
+into ``u_corr3``).
+
+The layout of that run is not signed off. The partition passed every
+check. The top passed every check that applied but three (``goals``,
+``clocks`` and ``electrical``), and four of the steps of ``make signoff``
+failed. The misses are:
+
+========================================  ==============================  ================  ===========================  ========================
+Figure                                    Step                            Bound             f055e26 run                  Pending row
+========================================  ==============================  ================  ===========================  ========================
+power on the workload at tt               top sign-off, goal              at most 187.0 mW  187.32 mW                    none
+setup margin at ss                        top sign-off, goal              at least 0.25 ns  +0.107 ns                    none
+``clk_core`` port skew at ss, func        top sign-off                    at most 0.5 ns    0.722 ns, 6 of 85 registers  ``xcorr_top:clocks``
+clock slew at tt                          top sign-off                    at most 150 ps    377 ps, 93 of 4,090 pins     ``xcorr_top:clocks``
+slew at ss, both modes                    top sign-off                    at most 0.5 ns    0.820 ns, 68 pins            ``xcorr_top:electrical``
+top registers' ``clk_core`` spread at ss  ``make clock-tree``             at most 0.6 ns    1.984 ns                     ``clock_tree``
+``clk_core`` tree cells                   ``make clock-tree``             at most 500       527                          ``clock_tree``
+hold cells                                ``make clock-tree``             at most 200       603                          ``clock_tree``
+flat spread at ss                         ``make layout-figures``         at most 0.8 ns    1.984 ns                     ``clock_figures``
+SRAM data loads over 100 um from the pin  ``make check-floorplan-final``  none              2                            none
+========================================  ==============================  ================  ===========================  ========================
+
+The worst pins are ``u_bank3.port0_data[4]`` for the port skew,
+``u_engine.pass_set[0]`` for the clock slew and ``wire30369/A`` for the
+slew. A pending row keyed by a whole check covers every item of that
+check, so the port skew is open under the ``xcorr_top:clocks`` row
+although that row's text gives only the clock slew, and the ``clock_tree``
+row still gives the tree cells as passing. The rows of ``signoff/pending``
+carry the figures of an earlier layout. The goals on power and setup
+margin have no row, so the top's verdict is FAIL, not OPEN, and the SRAM
+data loads, a check of the project's own, have none either. The command's
+``lock`` check was not applicable in the clean checkout, so that run did
+not compare the locked files. Every other step of ``make signoff``
+passed: the scan shift of both levels, flat timing and its checks on bad
+inputs, the four-state check, register depth, the banks' own address
+pipes and the scan hops.
 
 Rebuilding the views
 --------------------
@@ -450,8 +497,16 @@ The committed constraints place their port delays with ``at_mean_arrival``,
 which they take from the sign-off installation (``/opt/signoff/sdc.tcl``),
 so only the hand-off SDC reads in other tools.
 
-Release 1.1
------------
+Releases 1.0 and 1.1
+--------------------
+
+Release 1.0 is the layout that ``make signoff`` built at commit 7806637,
+as at 31f677a, each time in a clean checkout with an empty build, and both
+levels gave SIGNOFF PASS there. Its clock tree was left to the tree
+builder, and its flat timing read one extraction of each level at nominal
+RC. Its hand-off SDC counts from mean ``clk_core`` arrivals of 6.028 ns at
+ss, 3.371 ns at tt and 2.230 ns at ff, so views of release 1.0 or 1.1 must
+not be mixed with those of a later layout.
 
 Release 1.1 adds the direction fire mask DIR_MASK (register 0x07, read and
 write, reset 0 by ``rst_core_n``). Bit ``d`` keeps direction ``d`` of the
@@ -462,14 +517,14 @@ mask is read by the tracker's decision register at ``A0 + 14 + 4d``. A
 reset of ``clk_reg``'s domain alone leaves it as it is. Its rows in the
 register map and in "Requests that meet" are in the Snina-XCORR interface,
 and the rule in the specification's sections Noise tracker, Freeze and
-Register port.
+Register port. Later layouts keep the register.
 
 The change was made as an ECO on release 1.0's routed top. Ports, pin
 shapes, pin order, outline and the place of every release 1.0 cell are
 frozen, so the top LEF and ``doc/pin_order.csv`` are those of release 1.0
-(``make handoff`` compares both) and the station chip's floorplan does not
-change. The other views (GDS, netlists, SPEF, Liberty and the integrator
-SDC) must be taken from release 1.1's database (``make handoff`` writes
-them to ``build/handoff-1.1/``). The partitions and the SRAMs are
-unchanged. Release 1.1 is signed off at the same limits as release 1.0, with
-its own configuration and figures (README, section Release 1.1).
+and the station chip's floorplan does not change. The other views (GDS,
+netlists, SPEF, Liberty and the integrator SDC) must be taken from release
+1.1's database, which ``make handoff`` at commit 7ca8f4d wrote to
+``build/handoff-1.1/``. The partitions and the SRAMs are unchanged.
+Release 1.1 is signed off at the same limits as release 1.0, with its own
+configuration and figures (README, section Release 1.1).
