@@ -58,7 +58,7 @@ been written since the last release or core reset (specification,
 Register port and Freeze). The outline
 is fixed with it: an L whose vertices are (0, 0), (2452, 0), (2452, 1226),
 (1226, 1226), (1226, 2452) and (0, 2452) in um, with a die area of
-4,509,456 um2 (4.51 mm2). The partition is 567.64 x 707.20 um, set at 50%
+4,509,228 um2 (4.51 mm2). The partition is 567.64 x 707.20 um, set at 50%
 of its synthesized cell area.
 
 ## Targets and results
