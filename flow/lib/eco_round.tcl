@@ -384,13 +384,12 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
-# A clock net a little over its limit gets a second driver of the same
-# cell beside the first, which takes the half of the loads that lies
-# farther from it (split at the median along the wider side of the loads'
-# box): each driver then carries about half the wire, and no load gains a
-# stage, so the tree's balance holds. A clock net far over its limit gets
-# one clkbuf_16 half way along its route, where the slow edge that it
-# removes costs about as much as the stage that it adds.
+# A clock net over its limit gets a second driver of the same cell beside
+# the first, which takes the half of the loads that lies farther from it
+# (split at the median along the wider side of the loads' box): each driver
+# then carries about half the wire, and no load gains a stage, so the
+# tree's balance holds. A net still over its limit is halved again in the
+# next round.
 proc eco_clone_clock_driver {net driver driver_xy} {
   set block [ord::get_db_block]
   set loads {}
@@ -420,8 +419,12 @@ proc eco_clone_clock_driver {net driver driver_xy} {
   set origin [lindex $driver_xy [expr {$axis - 1}]]
   set far [expr {abs($median - $origin) > abs([lindex $values 0] - $origin) ? $high : $low}]
   set master [$driver getMaster]
-  set clone [odb::dbInst_create $block $master eco_clock_clone_[$driver getId]]
-  set clone_net [odb::dbNet_create $block eco_clock_clone_net_[$driver getId]]
+  set suffix [$driver getId]
+  while {[$block findInst eco_clock_clone_$suffix] ne "NULL" || [$block findNet eco_clock_clone_net_$suffix] ne "NULL"} {
+    append suffix _1
+  }
+  set clone [odb::dbInst_create $block $master eco_clock_clone_$suffix]
+  set clone_net [odb::dbNet_create $block eco_clock_clone_net_$suffix]
   $clone_net setSigType CLOCK
   lassign [$driver getLocation] x y
   $clone setLocation $x $y
@@ -466,15 +469,13 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || $worst <= $eco_slew || [[$driver getMaster] isBlock] || [llength [$net getBTerms]]
       || ![llength $loads_xy]} continue
-  set buffer [expr {[$net getSigType] eq "CLOCK" ? $eco_split_clock_buffer : $eco_split_buffer}]
   set name [$net getName]
   if {[$net getSigType] eq "CLOCK"} {
-    if {$worst <= $eco_clock_slew} continue
-    if {$worst <= $eco_clock_clone_slew} {
+    if {$worst > $eco_clock_slew} {
       eco_clone_clock_driver $net $driver $driver_xy
       incr split
-      continue
     }
+    continue
   }
   lassign [eco_route_points $net $driver_xy $loads_xy $macros 1] - route
   set route_um [expr {double($route) / $dbu}]
@@ -485,15 +486,13 @@ foreach net [$block getNets] {
     }
     set x [expr {double([lindex $driver_xy 0]) / $dbu}]
     set y [expr {double([lindex $driver_xy 1]) / $dbu}]
-    insert_buffer -net [get_nets $name] -buffer_cell $buffer -location [list $x $y] \
+    insert_buffer -net [get_nets $name] -buffer_cell $eco_split_buffer -location [list $x $y] \
       -buffer_name eco_split_buffer -net_name eco_split_net
     puts "eco: $name at [format %.3f $worst] ns, route [format %.0f $route_um] um, a buffer beside its driver at ([format %.1f $x], [format %.1f $y])"
     incr split
     continue
   }
-  # A clock net gets one buffer, so that every load behind it gains the
-  # same stage.
-  set pieces [expr {[$net getSigType] eq "CLOCK" ? 2 : max(2, int(ceil($route_um / $eco_split_length)))}]
+  set pieces [expr {max(2, int(ceil($route_um / $eco_split_length)))}]
   lassign [eco_route_points $net $driver_xy $loads_xy $macros $pieces] cuts route
   if {![llength $cuts]} {
     puts "eco: $name stays at [format %.3f $worst] ns, route [format %.0f $route_um] um, no free route point"
@@ -505,7 +504,7 @@ foreach net [$block getNets] {
     set y [expr {double([lindex $point 1]) / $dbu}]
     # The farthest cut first: each buffer takes the loads of the net that
     # the driver still drives.
-    insert_buffer -net [get_nets $name] -buffer_cell $buffer -location [list $x $y] \
+    insert_buffer -net [get_nets $name] -buffer_cell $eco_split_buffer -location [list $x $y] \
       -buffer_name eco_split_buffer -net_name eco_split_net
     lappend places "([format %.1f $x], [format %.1f $y])"
   }

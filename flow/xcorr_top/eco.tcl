@@ -16,12 +16,11 @@ set eco_layers met1-met5
 set eco_slew 0.45
 set eco_slew_limit 0.5
 set eco_split_buffer sky130_fd_sc_hd__buf_8
-set eco_split_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set eco_split_length 600
-# Clock nets are judged against the limit itself: a second driver for those
-# up to 0.55 ns, one clkbuf_16 on the route above that.
+# Clock nets are judged against the limit itself, and one over it gets a
+# second driver in every round. A buffer on its route would delay its loads
+# alone by 0.2 to 0.6 ns, and no later step levels the tree again.
 set eco_clock_slew 0.5
-set eco_clock_clone_slew 0.55
 
 # registers at ports reported beyond 0.3 ns of their mean arrival at ss
 set eco_port_skew 0.3
