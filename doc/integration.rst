@@ -13,9 +13,11 @@ These notes give what the station chip's top level must provide and what it
 may assume.
 
 Unless a row names another run, layout and timing figures below are
-those of ``make signoff THREADS=8`` at commit f055e26, in a clean checkout
-with an empty build (5,865 s), and of ``make handoff`` after it on the
-same databases (242 s). That layout carries the core reset's copy in
+those of ``make signoff THREADS=8`` at commit b050a52, in a clean checkout
+with an empty build (5,226 s), and of ``make handoff`` after it on the
+same databases (206 s). Figures that name the f055e26 run come from the
+run before it, whose layout differs only after the repair rounds (the
+pin, outline and GDS checks, which read the same floorplan). That layout carries the core reset's copy in
 ``clk_reg`` and the eight-window rule for FREEZE, and both of its levels
 were extracted at max, nominal and min RC. It is not a release, and it is
 not signed off: the partition gave SIGNOFF PASS, the top SIGNOFF FAIL, and
@@ -79,7 +81,7 @@ Pins and pin order
 The block has 176 signal pins on three edges. Each pin shape is centred on
 the die edge, so half of it (0.5 um) lies outside the outline. The
 pin-order table among the documents, which ``make handoff`` generates,
-gives the position of every pin. In the f055e26 run ``make handoff`` found
+gives the position of every pin. In the f055e26 and b050a52 runs ``make handoff`` found
 the pin order equal to that table and the top's abstract equal to release
 1.1's, line for line, so the station chip's floorplan is unchanged.
 ``flow/xcorr_top/pins.tcl`` spreads each group evenly over its span, on the
@@ -160,7 +162,7 @@ because their drops add.
 ==============  =======  ==================  ==================  =========================
 Level           Limit    VDD                 VSS                 Run
 ==============  =======  ==================  ==================  =========================
-``xcorr_top``   2.0%     0.078% (1.41 mV)    0.042% (0.756 mV)   top sign-off, f055e26
+``xcorr_top``   2.0%     0.078% (1.41 mV)    0.042% (0.756 mV)   top sign-off, b050a52
 ``xcorr_corr``  1.0%     0.016% (0.282 mV)   0.015% (0.262 mV)   partition sign-off,
                                                                  f055e26
 ==============  =======  ==================  ==================  =========================
@@ -168,7 +170,7 @@ Level           Limit    VDD                 VSS                 Run
 The top's analysis loads each of the four partition instances with the
 21.76 mW of the partition's sign-off run on the sustained workload
 (bench ``test=workload``, tt_025C_1v80) and each SRAM with 6 mW. The whole
-block draws 187.3 mW in the same run. Both analyses assume ideal supplies
+block draws 187.3 mW in the same run (187.28 mW). Both analyses assume ideal supplies
 at the level's pin shapes, so the drop of the station chip's grid up to the
 met5 straps comes on top of them.
 
@@ -260,7 +262,7 @@ effect of each reset is in the specification (Clocks, resets and modes).
 The bench covers each reset alone in mid-transfer and an access in the
 first cycle after each reset (bench ``test=resets``), and a core reset
 swept across register accesses (``test=reset_access``). Both pass in the
-top's sign-off of the f055e26 run, on the RTL and on the synthesized and
+top's sign-off of the b050a52 run, on the RTL and on the synthesized and
 final netlists.
 
 Modes and scan
@@ -294,7 +296,7 @@ Chain  Ports                    Clock       Registers  Contents
 =====  =======================  ==========  =========  =========================================
 
 The lengths are those that ``make scan-shift-top`` shifted through on the
-f055e26 layout. Chains 4 and 5 are stitched after global placement and
+b050a52 layout (4,000 and 90, as on f055e26). Chains 4 and 5 are stitched after global placement and
 follow it, so their order is found only in the final netlist (the RTL ties
 ``scan_out[5:4]`` to 0), and it changes with each rebuild. No chain ends
 on the first stage of a synchronizer, and no chain crosses from one clock
@@ -331,23 +333,21 @@ the front end, the ring buffer and the station controller see the block's
 registers at their own clock edges. The hand-off SDC gives the same budgets
 against the clock pins, one file for each mode and corner, with that
 corner's mean arrival added to each input delay and taken from each
-output delay. At ss the sample inputs then get 10.595 ns and the record
-outputs 0.705 ns, which is what the front end and the ring buffer would
+output delay. At ss the sample inputs then get 10.531 ns and the record
+outputs 0.769 ns, which is what the front end and the ring buffer would
 have with a clock that reaches them and the block's pin at the same time:
-the block's records may leave up to 12.628 ns after the pin's edge.
+the block's records may leave up to 12.564 ns after the pin's edge.
 
 ============  ==============  ==============  ==============  ====================
 Mean arrival  ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    Port skew at ss
 ============  ==============  ==============  ==============  ====================
-``clk_core``  5.295 ns        2.973 ns        1.978 ns        0.722 ns (limit 0.5)
-``clk_reg``   1.685 ns        0.931 ns        0.625 ns        0.151 ns (limit 1.2)
+``clk_core``  5.231 ns        2.937 ns        1.953 ns        0.330 ns (limit 0.5)
+``clk_reg``   1.683 ns        0.929 ns        0.624 ns        0.148 ns (limit 1.2)
 ============  ==============  ==============  ==============  ====================
 
 The mean arrivals are those of the top's sign-off, and ``make handoff``
-counted the same into the hand-off SDC. The ``clk_core`` port skew at ss
-misses its limit: 6 of the 85 port registers arrive more than 0.5 ns from
-their mean, the latest 0.722 ns after it (see Estimates and open items).
-It is within the limit at tt (0.416 ns) and ff (0.284 ns).
+counted the same into the hand-off SDC. The ``clk_core`` port skew is
+0.170 ns at tt and 0.111 ns at ff.
 
 All ports are registered inside the block, at the top or in a partition,
 so the port timing does not rest on the SRAMs' view. Inside the block each partition has separate
@@ -404,7 +404,7 @@ Estimates and open items
 The SRAMs have a typical Liberty view only, derated by 10% at all corners.
 Figures that rest on it are estimates: timing through the SRAMs, among it
 the bank round trips of the flat timing report (every stage of the seven
-banks positive, worst +2.728 ns at ss, bank 3 from the SRAM to its capture
+banks positive, worst +3.165 ns at ss, bank 3 from the SRAM to its capture
 register), the clock arrivals at the SRAM clock pins, and power and IR
 drop, which also count 6 mW for each SRAM.
 Power comes from a simulation without cell delays and leaves glitches out.
@@ -412,12 +412,12 @@ The port budgets, skews and the partitions' figures do not rest on the
 SRAM view.
 
 The flat timing of the top with its four partitions, with each level's
-max-RC SPEF at ss and its min-RC SPEF at ff, passed in the f055e26 run. It
-reads +0.039 ns of hold at ff in both modes at the top (``smp_data[24]``
-into ``u_input.taps[384]``) and +0.069 ns inside the partitions, and
-+0.107 ns of setup at ss at the top (``u_regs.access_addr[0]`` to
-``u_regs.read_data[0]``) and +0.598 ns into a partition (``scan_in[3]``
-into ``u_corr3``).
+max-RC SPEF at ss and its min-RC SPEF at ff, passed in the b050a52 run. It
+reads +0.062 ns of hold at ff in both modes at the top
+(``u_input.delay_active[6]`` into ``u_input.delayed[4]``) and +0.069 ns
+inside the partitions, and +0.560 ns of setup at ss at the top
+(``u_regs.delay[8]`` to ``u_sched.change_seen``) and +0.628 ns into a
+partition (``scan_in[3]`` into ``u_corr3``).
 
 The layout of that run is not signed off. The partition passed every
 check. The top passed every check that applied but three (``goals``,
@@ -425,30 +425,25 @@ check. The top passed every check that applied but three (``goals``,
 failed. The misses are:
 
 ========================================  ==============================  ================  ===========================  ========================
-Figure                                    Step                            Bound             f055e26 run                  Pending row
+Figure                                    Step                            Bound             b050a52 run                  Pending row
 ========================================  ==============================  ================  ===========================  ========================
-power on the workload at tt               top sign-off, goal              at most 187.0 mW  187.32 mW                    none
-setup margin at ss                        top sign-off, goal              at least 0.25 ns  +0.107 ns                    none
-``clk_core`` port skew at ss, func        top sign-off                    at most 0.5 ns    0.722 ns, 6 of 85 registers  ``xcorr_top:clocks``
-clock slew at tt                          top sign-off                    at most 150 ps    377 ps, 93 of 4,090 pins     ``xcorr_top:clocks``
-slew at ss, both modes                    top sign-off                    at most 0.5 ns    0.820 ns, 68 pins            ``xcorr_top:electrical``
-top registers' ``clk_core`` spread at ss  ``make clock-tree``             at most 0.6 ns    1.984 ns                     ``clock_tree``
-``clk_core`` tree cells                   ``make clock-tree``             at most 500       527                          ``clock_tree``
-hold cells                                ``make clock-tree``             at most 200       603                          ``clock_tree``
-flat spread at ss                         ``make layout-figures``         at most 0.8 ns    1.984 ns                     ``clock_figures``
-SRAM data loads over 100 um from the pin  ``make check-floorplan-final``  none              2                            none
+power on the workload at tt               top sign-off, goal              at most 187.0 mW  187.28 mW                    ``xcorr_top:goals``
+clock slew at tt                          top sign-off                    at most 150 ps    308 ps, 90 of 4,090 pins     ``xcorr_top:clocks``
+slew at ss, both modes                    top sign-off                    at most 0.5 ns    0.817 ns, 34 pins            ``xcorr_top:electrical``
+top registers' ``clk_core`` spread at ss  ``make clock-tree``             at most 0.6 ns    1.041 ns                     ``clock_tree``
+``clk_core`` tree cells                   ``make clock-tree``             at most 500       520                          ``clock_tree``
+hold cells                                ``make clock-tree``             at most 200       496                          ``clock_tree``
+flat spread at ss                         ``make layout-figures``         at most 0.8 ns    1.041 ns                     ``clock_figures``
+SRAM data loads over 100 um from the pin  ``make check-floorplan-final``  none              2                            ``check_floorplan``
 ========================================  ==============================  ================  ===========================  ========================
 
-The worst pins are ``u_bank3.port0_data[4]`` for the port skew,
-``u_engine.pass_set[0]`` for the clock slew and ``wire30369/A`` for the
-slew. A pending row keyed by a whole check covers every item of that
-check, so the port skew is open under the ``xcorr_top:clocks`` row
-although that row's text gives only the clock slew, and the ``clock_tree``
-row still gives the tree cells as passing. The rows of ``signoff/pending``
-carry the figures of an earlier layout. The goals on power and setup
-margin have no row, so the top's verdict is FAIL, not OPEN, and the SRAM
-data loads, a check of the project's own, have none either. The command's
-``lock`` check was not applicable in the clean checkout, so that run did
+The worst pins are ``u_engine.pass_set[1]`` for the clock slew and
+``wire30369/A`` for the slew. The power goal has a row of its own
+(``xcorr_top:goals:power_mw``), but the run was made before the row for
+the setup margin of the f055e26 layout was removed, so the command
+reported that row as no longer needed, and the top's verdict is FAIL.
+The SRAM data loads are a check of the project's own, with a row named
+``check_floorplan``. The command's ``lock`` check was not applicable in the clean checkout, so that run did
 not compare the locked files. Every other step of ``make signoff``
 passed: the scan shift of both levels, flat timing and its checks on bad
 inputs, the four-state check, register depth, the banks' own address

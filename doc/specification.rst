@@ -643,8 +643,8 @@ The insertion delay is set by the partitions: the farthest trunk (four
 stages, about 2.9 ns at ss) and the partition's own insertion delay put
 the top registers' middle near 5.2 ns at ss in the first levelled tree,
 against a mean of 6.19 ns in release 1.1. On the routed top of the
-f055e26 run the partition pins are reached at 3.04 to 3.17 ns at ss and
-the top registers at 4.77 to 6.75 ns (mean 5.56 ns), so that layout
+b050a52 run the partition pins are reached at 3.04 to 3.17 ns at ss and
+the top registers at 4.77 to 5.81 ns (mean 5.49 ns), so that layout
 misses the spread targets. The block's insertion delay at ss, tt and ff
 is given in the integration notes.
 

@@ -49,6 +49,7 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 `xcorr_top_clock`_     top        repair     +0.25              0          +0.06     0         n/a   spread 1.016 ns, 299 hold
 `xcorr_top_repair`_    top        routed     +0.307             0          +0.059    n/a       n/a   a42b81b, flat per corner
 `xcorr_top_repair`_    top        routed     +0.107             0          +0.060    0         0     315,355 um2 of cells
+`xcorr_top_repair`_    top        routed     +0.560             0          +0.062    0         0     314,024 um2, b050a52
 =====================  =========  =========  =================  =========  ========  ========  ====  ====================
 
 .. _lags_trial: lags_trial.rst

@@ -172,8 +172,56 @@ A capture clock path read on the routed top (``report_checks
 
 The same flow on the previous RTL gave a routed spread of 1.016 ns, so the result
 moves far with small changes of the netlist. This layout is not a
-release. Its misses stand in ``signoff/pending`` with these figures.
+release.
 
-Not done here: the layout was not repaired by an ECO or a second run, the
-SRAM data loads of the floorplan check were not traced, and no flat timing
-at tt was run (``scripts/flat_load.tcl`` takes ss and ff only).
+Layout of b050a52
+-----------------
+
+The repair rounds now give a clock net over the slew limit a second driver
+of the same cell beside the first, which takes the farther half of its
+loads, in every round, and never a buffer on its route. No load gains a
+stage, so the tree's balance holds. A net whose loads cannot be halved (a
+clock gate's output with one load) is left. ``make signoff THREADS=8`` ran
+again in one go in a clean checkout of b050a52 with an empty build
+(5,226 s), and ``make handoff`` passed after it (206 s). Everything up to
+the repair rounds is the same as in the f055e26 run.
+
+======================================  ======================  ======================
+Figure                                  f055e26                 b050a52
+======================================  ======================  ======================
+top sign-off                            FAIL (26 passed)        FAIL (26 passed)
+top setup at ss                         +0.107 ns               +0.560 ns
+top hold at ff                          +0.060 ns               +0.062 ns
+top power                               187.32 mW               187.28 mW
+top cell area                           315,355 um2             314,024 um2
+port skew at ss, ``clk_core``           0.722 ns                0.330 ns
+clock slew at tt                        377 ps, 93 pins         308 ps, 90 pins
+slew at ss, pins over 0.5 ns            68                      34
+top register spread at ss (routed)      1.984 ns                1.041 ns
+tree cells, hold cells                  527, 603                520, 496
+flat hold at ff, top and partitions     +0.039, +0.069 ns       +0.062, +0.069 ns
+flat setup at ss, top                   +0.107 ns               +0.560 ns
+======================================  ======================  ======================
+
+The port skew and the setup margin now pass; the top's sign-off still
+fails on one goal and has clocks and electrical open::
+
+  OPEN  electrical   17 of 19 items passed, 88 s
+          fail slew/func/ss_100C_1v60: 34 pins over; worst wire30369/A 0.8173 ns (at most 0.5)
+  OPEN  clocks       14 of 16 items passed, 116 s
+          fail slew/func/tt_025C_1v80: 307.87 ps (at most 150), u_engine.pass_set[1]$_DFF_P_/CLK; 90 of 4090 pins over
+  FAIL  goals        8 of 10 items passed, 0 s
+          fail pending/setup_slack_ns: nothing fails under the pending row xcorr_top:goals:setup_slack_ns: remove the row
+          fail power_mw: 187.28 (at most 187)
+
+The second goal line is the sign-off command asking for the setup margin's
+pending row, written for f055e26, to be removed, which it now is. The same
+own steps as before failed (``make clock-tree``, ``make layout-figures``
+and ``make check-floorplan-final``, with the figures above and the same two
+SRAM data loads); the others passed. The clock slew misses come from the
+gated branches whose gate output has one load, which a second driver cannot
+halve.
+
+Not done here: the SRAM data loads of the floorplan check were not traced,
+and no flat timing at tt was run (``scripts/flat_load.tcl`` takes ss and ff
+only).
