@@ -215,7 +215,11 @@ fails on one goal and has clocks and electrical open::
           fail power_mw: 187.28 (at most 187)
 
 The second goal line is the sign-off command asking for the setup margin's
-pending row, written for f055e26, to be removed, which it now is. The same
+pending row, written for f055e26, to be removed, which it now is. Run
+again on the same databases with the pending list of a1abbdd
+(``signoff run signoff/xcorr_top.toml -j 8``), the top gave
+``SIGNOFF OPEN xcorr_top (not signed off): 27 passed; open: clocks,
+electrical, goals``. The same
 own steps as before failed (``make clock-tree``, ``make layout-figures``
 and ``make check-floorplan-final``, with the figures above and the same two
 SRAM data loads); the others passed. The clock slew misses come from the

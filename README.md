@@ -280,7 +280,9 @@ floorplan check of the final database (two loads of SRAM data pins over
 100 um from their pin) failed; scan shift, flat timing, the four-state
 check, register depth and bank registers passed. Each miss is a row of
 `signoff/pending` with its figure and cause, and `runs/signoff.csv` is
-that run's record.
+that run's record. `signoff run signoff/xcorr_top.toml -j 8` on the same
+databases with the pending list of a1abbdd gave SIGNOFF OPEN (27 passed;
+open: clocks, electrical, goals).
 
 ## Building and testing
 
