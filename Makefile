@@ -162,17 +162,18 @@ fill-top: route-top
 
 # Repair rounds on the routed top, each with parasitics extracted from the
 # database it starts from, until a round finds nothing over a limit and no
-# timing violation (at most four), then the final database and GDS. A
-# round's own edits are timed without extracted parasitics (a split clock
-# net read 0.23 ns of false setup there), so the next round extracts them
-# and mends what the last one left. The flow's final report stops on the
+# timing violation (at most eight; each after the first takes about five
+# minutes), then the final database and GDS. A round's own edits are timed
+# without extracted parasitics (a split clock net read 0.23 ns of false
+# setup there), so the next round extracts them and mends what the last
+# one left. The flow's final report stops on the
 # outline's reserved obstructions, so flow/lib/final.tcl writes the results.
 final-top: fill-top
 	$(STAGE) $(TOP)/final.stamp $(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW) $(CORR_RESULTS)/6_final.gds \
 	  flow/xcorr_top/eco.tcl flow/lib/eco_round.tcl flow/lib/padding.tcl scripts/wire_check.tcl \
 	  constraints/xcorr_top.func.sdc flow/lib/final.tcl -- \
 	  sh -c 'rm -f $(TOP_RESULTS)/6_*_eco.odb* $(TOP)/logs/6_*_eco.log; in=$(TOP_RESULTS)/6_1_fill.odb; \
-	    for round in 1 2 3 4; do \
+	    for round in 1 2 3 4 5 6 7 8; do \
 	      out=$(TOP_RESULTS)/6_$${round}_eco.odb; \
 	      env PROJECT_DIR=$(PROJECT_DIR) ECO_IN=$$in ECO_OUT=$$out XCORR_TEST_FREE=1 \
 	        $(OPENROAD) flow/xcorr_top/eco.tcl > $(TOP)/logs/6_$${round}_eco.log 2>&1 || exit 1; \

@@ -87,6 +87,40 @@ foreach line [split $cap_report "\n"] {
 }
 puts "eco: $cap_pins pins over their capacitance limit, [llength $macro_over] of them on macros"
 
+# SRAM data pins with a load farther than eco_macro_load_distance from the
+# pin (centre to centre, as make check-floorplan-final measures). Global
+# routing's repair buffers a data net along its global route: on the
+# routed top of 717e21d, u_bank6's dout1[8] had its repair buffer 110 um
+# from the pin and an antenna diode 113 um, within its capacitance limit.
+# Such a pin gets the same buffer beside it as one over its limit.
+set dbu [$block getDbUnitsPerMicron]
+set macro_far 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set farthest 0.0
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} continue
+      set box [[$load getInst] getBBox]
+      set distance [expr {double(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / $dbu}]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    if {$farthest > $eco_macro_load_distance} {
+      set item [list $inst [[$iterm getMTerm] getName]]
+      if {$item ni $macro_over} {
+        lappend macro_over $item
+        incr macro_far
+      }
+      puts "eco: [$inst getName]/[[$iterm getMTerm] getName] has a load [format %.0f $farthest] um from it"
+    }
+  }
+}
+puts "eco: $macro_far SRAM data pins with a load over $eco_macro_load_distance um from them"
+
 # The fill is placed again at the end. remove_fillers only knows the
 # masters of a filler_placement in this session.
 foreach inst [$block getInsts] {
@@ -214,6 +248,46 @@ dict for {clock list} $arrivals {
   }
 }
 
+# Clock slew at the registers' clock pins at the typical corner, which the
+# sign-off's clock slew limit judges. On the routed top of 717e21d this
+# round's extraction read 155.35 ps at tt on u_engine.address_mask[23]
+# CLK, as sign-off did, while the net stood at 0.252 ns at ss, far under
+# the 0.5 ns that the checks below apply to every net.
+set typical_scenes [sta::find_scenes_matching typical]
+if {![llength $typical_scenes]} {
+  puts "eco: no typical scene to judge clock slew at"
+  exit 1
+}
+proc eco_typical_slew {pin} {
+  global typical_scenes
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $rf $typical_scenes max 0 5])}]
+    }
+  }
+  return $worst
+}
+set clock_over [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![eco_register [$iterm getInst]]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+    if {$pin eq ""} {
+      puts "eco: [[$iterm getInst] getName]/CLK is not in the timing graph"
+      exit 1
+    }
+    set worst [expr {max($worst, [eco_typical_slew $pin])}]
+  }
+  if {$worst > $eco_clock_slew_typical} {
+    dict set clock_over [$net getName] $worst
+    puts "eco: [$net getName] at [format %.1f [expr {1000 * $worst}]] ps at tt on a register clock pin"
+  }
+}
+puts "eco: [dict size $clock_over] clock nets over $eco_clock_slew_typical ns at tt at a register clock pin"
+
 # slew by sizing
 # repair_design on the routed top put a clkbuf_1 at the far end of a 770 um
 # wire, whose new route then took 40 diodes (3.9 ns at ss). Here a driver
@@ -265,7 +339,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     replace_cell [get_cells [$driver getName]] $stronger
     incr changed_now
   }
-  if {$pass == 0 && !$over_limit && ![llength $macro_over] && [sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= 0} {
+  if {$pass == 0 && !$over_limit && ![llength $macro_over] && ![dict size $clock_over]
+      && [sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= 0} {
     # Nothing over a limit, setup within its margin and no hold violation:
     # the database goes on as it came. Nets between the margin and the
     # limit are then left.
@@ -278,7 +353,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {$changed_now == 0} break
 }
 
-# buffers beside the macro pins over their capacitance limit
+# buffers beside the macro pins over their capacitance limit or with a far load
 foreach item $macro_over {
   lassign $item inst pin_name
   set iterm [$inst findITerm $pin_name]
@@ -302,7 +377,7 @@ foreach item $macro_over {
   set y [expr {double($py) / [$block getDbUnitsPerMicron]}]
   insert_buffer -net [get_nets [[$iterm getNet] getName]] -buffer_cell $eco_macro_buffer -location [list $x $y] \
     -buffer_name eco_macro_buffer -net_name eco_macro_net
-  puts "eco: [$inst getName]/$pin_name over its capacitance limit, a buffer beside it at ([format %.1f $x], [format %.1f $y])"
+  puts "eco: [$inst getName]/$pin_name, a buffer beside it at ([format %.1f $x], [format %.1f $y])"
 }
 
 # A net that stays slow after sizing runs a long resistive route: on the
@@ -514,6 +589,7 @@ proc eco_clone_clock_driver {net driver driver_xy} {
 }
 
 set split 0
+set moved {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
   set driver ""
@@ -532,16 +608,37 @@ foreach net [$block getNets] {
     }
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  if {$driver eq "" || $worst <= $eco_slew || [[$driver getMaster] isBlock] || [llength [$net getBTerms]]
-      || ![llength $loads_xy]} continue
   set name [$net getName]
+  if {$driver eq "" || [[$driver getMaster] isBlock] || [llength [$net getBTerms]] || ![llength $loads_xy]} continue
   if {[$net getSigType] eq "CLOCK"} {
-    if {$worst > $eco_clock_slew} {
-      eco_clone_clock_driver $net $driver $driver_xy
-      incr split
+    if {$worst <= $eco_clock_slew && ![dict exists $clock_over $name]} continue
+    # A clock buffer far from its loads is moved to their middle: on the
+    # routed top of 717e21d the leaf clkbuf_2_2__f_u_engine.address_clk
+    # stood 434 um from its five registers, beside its sibling leaf, while
+    # its own driver stood beside them. Moved, it takes the long wire off
+    # its registers and puts it on its input net, which drives buffers only.
+    set cx 0.0
+    set cy 0.0
+    foreach xy $loads_xy {
+      set cx [expr {$cx + [lindex $xy 0]}]
+      set cy [expr {$cy + [lindex $xy 1]}]
     }
+    set cx [expr {round($cx / [llength $loads_xy])}]
+    set cy [expr {round($cy / [llength $loads_xy])}]
+    set away [expr {double(abs($cx - [lindex $driver_xy 0]) + abs($cy - [lindex $driver_xy 1])) / $dbu}]
+    if {[string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]] && $away > $eco_clock_move} {
+      set box [$driver getBBox]
+      $driver setPlacementStatus PLACED
+      $driver setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+      lappend moved $driver
+      puts "eco: [$driver getName] moved [format %.0f $away] um to the middle of its [llength $loads_xy] loads"
+    } else {
+      eco_clone_clock_driver $net $driver $driver_xy
+    }
+    incr split
     continue
   }
+  if {$worst <= $eco_slew} continue
   lassign [eco_route_points $net $driver_xy $loads_xy $macros 1] - route
   # The walk ends at the route point nearest the loads' middle, which lies
   # beside the driver when most loads do: a tracker register's output net
@@ -591,12 +688,12 @@ puts "eco: $split slow nets split"
 # signal 11 in UnbufferMove (Resizer::estimateSlewsAfterBufferRemoval,
 # stitchTrees) on the path from u_regs.table_data[18] to
 # u_sched.change_seen.
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_target -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] || $inst in $moved} {
     $inst setPlacementStatus PLACED
     lappend changed $inst
   }

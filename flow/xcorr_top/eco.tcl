@@ -22,10 +22,20 @@ set eco_split_length 600
 # the SRAM pins stand.
 set eco_macro_buffer sky130_fd_sc_hd__buf_4
 set eco_macro_offset 14
-# Clock nets are judged against the limit itself, and one over it gets a
-# second driver in every round. A buffer on its route would delay its loads
-# alone by 0.2 to 0.6 ns, and no later step levels the tree again.
+# An SRAM data pin with a load farther than this from it gets the same
+# buffer (make check-floorplan-final's bound).
+set eco_macro_load_distance 100
+# Clock nets are judged against the slew limit itself at ss, and against
+# the clock slew limit of 150 ps at tt at the registers' clock pins, less
+# 5 ps (this round's extraction read the net that missed on the routed top
+# of 717e21d at 155.35 ps, as sign-off did). One over either gets a second
+# driver in every round, or, if its driver is a clock buffer farther than
+# eco_clock_move um from the middle of its loads, the driver moves there. A
+# buffer on its route would delay its loads alone by 0.2 to 0.6 ns, and no
+# later step levels the tree again.
 set eco_clock_slew 0.5
+set eco_clock_slew_typical 0.145
+set eco_clock_move 100
 
 # registers at ports reported beyond 0.3 ns of their mean arrival at ss
 set eco_port_skew 0.3
@@ -45,4 +55,11 @@ set eco_hold_margin 0.06
 # it was the only endpoint under +0.24 ns. A round also runs while the
 # worst setup slack is under this margin.
 set eco_setup_margin 0.30
+# Setup target of the repair: a round times its own edits without
+# extracted parasitics, and reads them early. On the routed top of 717e21d
+# the last round repaired u_sched.change_seen from +0.20 to +0.300 ns by its
+# own timing, and sign-off (and the flow's extraction, +0.23) read +0.235:
+# a third of the gain. Repairing to 0.40 asks for about three times what
+# the margin needs, and the rounds go on until one reads the margin.
+set eco_setup_target 0.40
 source $::env(PROJECT_DIR)/flow/lib/eco_round.tcl
