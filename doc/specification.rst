@@ -593,6 +593,12 @@ Structure of the ``clk_core`` tree:
    its loads farther from the first, placed at that half's mean position,
    and again while it stays slow (three passes at most). No load gains a
    stage. Nets that drive buffers are left to the layout's repair rounds.
+   On the routed top, each repair round judges every clock net at its
+   registers' clock pins against the clock slew limit at tt, less 5 ps,
+   on parasitics extracted from the routed database: a clock buffer more
+   than 100 um from the middle of its loads moves there where that lies
+   outside the macros, and any other such net gets a second driver beside
+   the first for the farther half of its loads.
 4. Levelling. A unit is a gate with every register below it, or a leaf
    buffer that drives only registers and has no gate above it. The
    registers of one unit arrive within a few ps, so the spread lies

@@ -612,11 +612,16 @@ foreach net [$block getNets] {
   if {$driver eq "" || [[$driver getMaster] isBlock] || [llength [$net getBTerms]] || ![llength $loads_xy]} continue
   if {[$net getSigType] eq "CLOCK"} {
     if {$worst <= $eco_clock_slew && ![dict exists $clock_over $name]} continue
-    # A clock buffer far from its loads is moved to their middle: on the
-    # routed top of 717e21d the leaf clkbuf_2_2__f_u_engine.address_clk
-    # stood 434 um from its five registers, beside its sibling leaf, while
-    # its own driver stood beside them. Moved, it takes the long wire off
-    # its registers and puts it on its input net, which drives buffers only.
+    # A clock buffer that drives registers over the clock slew limit and
+    # stands far from them is moved to their middle: on the routed top of
+    # 717e21d the leaf clkbuf_2_2__f_u_engine.address_clk stood 434 um from
+    # its five registers, beside its sibling leaf, while its own driver
+    # stood beside them. Moved, it takes the long wire off its registers
+    # and puts it on its input net, which drives buffers only. Nets over
+    # the slew limit at ss alone get a second driver: the middle of buffer
+    # loads can lie over a macro: in a clean run of f55ca40 the legalizer
+    # took the engine's gate buffers back about as far as they had moved
+    # (122 um), so every round moved them again and none split their nets.
     set cx 0.0
     set cy 0.0
     foreach xy $loads_xy {
@@ -626,7 +631,15 @@ foreach net [$block getNets] {
     set cx [expr {round($cx / [llength $loads_xy])}]
     set cy [expr {round($cy / [llength $loads_xy])}]
     set away [expr {double(abs($cx - [lindex $driver_xy 0]) + abs($cy - [lindex $driver_xy 1])) / $dbu}]
-    if {[string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]] && $away > $eco_clock_move} {
+    set free 1
+    foreach box $macros {
+      lassign $box x0 y0 x1 y1
+      if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
+        set free 0
+      }
+    }
+    if {[dict exists $clock_over $name] && $free && $away > $eco_clock_move
+        && [string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
       set box [$driver getBBox]
       $driver setPlacementStatus PLACED
       $driver setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]

@@ -29,8 +29,9 @@ set eco_macro_load_distance 100
 # the clock slew limit of 150 ps at tt at the registers' clock pins, less
 # 5 ps (this round's extraction read the net that missed on the routed top
 # of 717e21d at 155.35 ps, as sign-off did). One over either gets a second
-# driver in every round, or, if its driver is a clock buffer farther than
-# eco_clock_move um from the middle of its loads, the driver moves there. A
+# driver in every round, or, if it is over the clock slew limit and its
+# driver is a clock buffer farther than eco_clock_move um from the middle
+# of its loads, outside every macro, the driver moves there. A
 # buffer on its route would delay its loads alone by 0.2 to 0.6 ns, and no
 # later step levels the tree again.
 set eco_clock_slew 0.5
