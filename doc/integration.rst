@@ -13,19 +13,17 @@ These notes give what the station chip's top level must provide and what it
 may assume.
 
 Unless a row names another run, layout and timing figures below are
-those of the layout of main, whose flow is that of commit 4ea69b3: ``make
-signoff THREADS=8`` in a clean checkout of 717e21d with an empty build,
-run again in that checkout once its repair round (``flow/lib/eco_round.tcl``)
-was brought to 4100f22, since the first run's repair rounds stopped on a
-placement check (4,552 s; every stage before the repair rounds was up
-to date), and ``make handoff`` after it on the same databases
-(365 s). Figures that name the f055e26 run come from an earlier
-run with the same floorplan (the pin, outline and GDS checks). That
-layout carries the core reset's copy in ``clk_reg`` and the eight-window
-rule for FREEZE, and both of its levels were extracted at max, nominal and
-min RC. It is not a release, and it is not signed off: the partition gave
-SIGNOFF PASS, the top SIGNOFF FAIL, and ``make signoff`` ended on four
-failed steps (see Estimates and open items). ``make handoff`` built every view with every check passing.
+those of the layout of main: ``make signoff THREADS=8`` in one go in a
+clean checkout of 4b4eec4 with an empty build (6,763 s), and ``make
+handoff`` after it on the same databases (269 s). Figures that name
+the f055e26 run come from an earlier run with the same floorplan (the
+pin, outline and GDS checks). That layout carries the core reset's copy
+in ``clk_reg`` and the eight-window rule for FREEZE, and both of its
+levels were extracted at max, nominal and min RC. It is not a release.
+Both levels gave SIGNOFF PASS; ``make signoff`` ended on two failed steps
+of the project's own, the clock structure bounds of release 1.2 (see
+Estimates and open items). ``make handoff`` built every view with every
+check passing.
 Releases 1.0 and 1.1 are described at the end of these notes.
 
 Outline and notch
@@ -173,7 +171,7 @@ Level           Limit    VDD                 VSS                 Run
 The top's analysis loads each of the four partition instances with the
 21.76 mW of the partition's sign-off run on the sustained workload
 (bench ``test=workload``, tt_025C_1v80) and each SRAM with 6 mW. The whole
-block draws 186.9 mW in the same run (186.94 mW). Both analyses assume ideal supplies
+block draws 186.96 mW in the same run. Both analyses assume ideal supplies
 at the level's pin shapes, so the drop of the station chip's grid up to the
 met5 straps comes on top of them.
 
@@ -336,21 +334,21 @@ the front end, the ring buffer and the station controller see the block's
 registers at their own clock edges. The hand-off SDC gives the same budgets
 against the clock pins, one file for each mode and corner, with that
 corner's mean arrival added to each input delay and taken from each
-output delay. At ss the sample inputs then get 10.482 ns and the record
-outputs 0.818 ns, which is what the front end and the ring buffer would
+output delay. At ss the sample inputs then get 10.493 ns and the record
+outputs 0.807 ns, which is what the front end and the ring buffer would
 have with a clock that reaches them and the block's pin at the same time:
-the block's records may leave up to 12.515 ns after the pin's edge.
+the block's records may leave up to 12.526 ns after the pin's edge.
 
 ============  ==============  ==============  ==============  ====================
 Mean arrival  ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    Port skew at ss
 ============  ==============  ==============  ==============  ====================
-``clk_core``  5.182 ns        2.919 ns        1.949 ns        0.219 ns (limit 0.5)
+``clk_core``  5.193 ns        2.925 ns        1.952 ns        0.261 ns (limit 0.5)
 ``clk_reg``   1.655 ns        0.916 ns        0.615 ns        0.095 ns (limit 1.2)
 ============  ==============  ==============  ==============  ====================
 
 The mean arrivals are those of the top's sign-off, and ``make handoff``
 counted the same into the hand-off SDC. The ``clk_core`` port skew is
-0.142 ns at tt and 0.090 ns at ff.
+0.166 ns at tt and 0.105 ns at ff.
 
 All ports are registered inside the block, at the top or in a partition,
 so the port timing does not rest on the SRAMs' view. Inside the block each partition has separate
@@ -407,7 +405,7 @@ Estimates and open items
 The SRAMs have a typical Liberty view only, derated by 10% at all corners.
 Figures that rest on it are estimates: timing through the SRAMs, among it
 the bank round trips of the flat timing report (every stage of the seven
-banks positive, worst +3.213 ns at ss, bank 3 from the SRAM to its capture
+banks positive, worst +3.236 ns at ss, bank 3 from the SRAM to its capture
 register), the clock arrivals at the SRAM clock pins, and power and IR
 drop, which also count 6 mW for each SRAM.
 Power comes from a simulation without cell delays and leaves glitches out.
@@ -416,44 +414,39 @@ SRAM view.
 
 The flat timing of the top with its four partitions, with each level's
 max-RC SPEF at ss and its min-RC SPEF at ff, passed on the layout of main.
-It reads +0.030 ns of hold at ff in both modes at the top
+It reads +0.028 ns of hold at ff in both modes at the top
 (``smp_data[28]`` into ``u_input.taps[448]``) and +0.069 ns inside the
-partitions, and +0.235 ns of setup at ss at the top (``u_regs.delay[5]``
-to ``u_sched.change_seen``) and +0.421 ns into a partition
+partitions, and +0.356 ns of setup at ss at the top (``u_regs.delay[18]``
+to ``u_sched.change_seen``) and +0.509 ns into a partition
 (``scan_in[3]`` into ``u_corr3``).
 
-The layout of main is not signed off. The partition passed every check.
-The top passed every check that applied but three: ``goals`` (the setup
-margin), ``clocks`` (clock slew) and ``electrical``, which failed only
-because its pending row no longer found a miss; four of the steps of
-``make signoff`` failed. The misses are:
+The layout of main is signed off: both levels gave SIGNOFF PASS. Two of
+the steps of ``make signoff`` failed, both on release 1.2's bounds of the
+clock structure, which the project sets itself (specification, Clock
+trees):
 
 ========================================  ==============================  ================  ===========================  ==============================
 Figure                                    Step                            Bound             Layout of main               Pending row
 ========================================  ==============================  ================  ===========================  ==============================
-setup margin at ss                        top sign-off, goal              at least +0.25    +0.235 ns                    ``xcorr_top:goals``
-clock slew at tt                          top sign-off                    at most 150 ps    155 ps, 5 of 4,090 pins      ``xcorr_top:clocks``
-top registers' ``clk_core`` spread at ss  ``make clock-tree``             at most 0.6 ns    0.807 ns                     ``clock_tree``
-``clk_core`` tree cells                   ``make clock-tree``             at most 500       507                          ``clock_tree``
+top registers' ``clk_core`` spread at ss  ``make clock-tree``             at most 0.6 ns    0.937 ns                     ``clock_tree``
+``clk_core`` tree cells                   ``make clock-tree``             at most 500       509                          ``clock_tree``
 hold cells                                ``make clock-tree``             at most 200       425                          ``clock_tree``
-flat spread at ss                         ``make layout-figures``         at most 0.8 ns    0.807 ns                     ``clock_figures``
-SRAM data loads over 100 um from the pin  ``make check-floorplan-final``  none              2                            ``check_floorplan``
+flat spread at ss                         ``make layout-figures``         at most 0.8 ns    0.937 ns                     ``clock_figures``
 ========================================  ==============================  ================  ===========================  ==============================
 
-The worst clock slew pin is ``u_engine.address_mask[23]``; slew (worst
-0.338 ns at ss) and capacitance (worst 18.3 fF on an SRAM data pin) are
-within their limits, and power (186.94 mW) meets its goal. The run was
-made with the pending rows of the layout before it, so the command also
-reported the rows for electrical and for the power goal as no longer
-needed, and they are removed. The command run again on the same databases
-with the present pending list gave SIGNOFF OPEN (open: clocks and the
-setup goal). The SRAM data loads are a
-check of the project's own, with a row named ``check_floorplan``. The
-command's ``lock`` check was not applicable in the clean checkout, so that
-run did not compare the locked files. Every other step of ``make signoff``
-passed: the scan shift of both levels, flat timing and its checks on bad
-inputs, the four-state check, register depth, the banks' own address pipes
-and the scan hops.
+The latest registers (``u_xbar.bank_data`` and ``u_bank1.port0_data`` on
+one leaf) arrive at 5.86 ns at ss and the earliest (the engine's
+``table_mask`` registers) at 4.92 ns; port skew (0.261 ns at ss) and
+setup and hold pass. The worst clock slew is 143 ps at tt
+(``u_tracker.g_direction[12].deviation_kept[1]``); slew (worst 0.338 ns at
+ss) and capacitance (worst 18.3 fF on an SRAM data pin) are within their
+limits, and power (186.96 mW) meets its goal. The command's ``lock``
+check was not applicable in the clean checkout; run alone in the project
+folder on the same databases, it passed at both levels. Every other step of ``make signoff`` passed:
+the scan shift of both levels, flat timing and its checks on bad inputs,
+the four-state check, register depth, the banks' own address pipes, the
+scan hops and the floorplan check of the final database (every SRAM data
+load within 100 um of its pin).
 
 Rebuilding the views
 --------------------

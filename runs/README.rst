@@ -52,7 +52,11 @@ Record                 Level      Stage      WNS (ns)           TNS (ns)   Hold 
 `xcorr_top_repair`_    top        routed     +0.560             0          +0.062    0         0     314,024 um2, b050a52
 `xcorr_top_repair`_    top        routed     +0.065             0          +0.063    0         0     314,241 um2, 90e40d6
 `xcorr_top_repair`_    top        repair     -1.59              n/a        n/a       0         n/a   e8d8cb3, stopped
-`xcorr_top_repair`_    top        routed     +0.235             0          +0.060    0         0     313,740 um2, main
+`xcorr_top_repair`_    top        routed     +0.235             0          +0.060    0         0     313,740 um2, 717e21d
+`xcorr_top_repair`_    top        repair     +0.35              0          +0.06     0         n/a   f55ca40 round, trial
+`xcorr_top_repair`_    top        repair     +0.34              n/a        +0.05     0         n/a   f55ca40, stopped
+`xcorr_top_repair`_    top        routed     +0.356             0          +0.061    0         0     313,817 um2, 28afc50
+`xcorr_top_repair`_    top        routed     +0.356             0          +0.061    0         0     313,817 um2, main
 =====================  =========  =========  =================  =========  ========  ========  ====  ====================
 
 .. _lags_trial: lags_trial.rst
@@ -79,6 +83,13 @@ is recorded in `repair_design_crash`_ and the bench's latency lines in
 
 .. _repair_design_crash: repair_design_crash.rst
 .. _bench_latency: bench_latency.rst
+
+The last four rows of the top are the repair round of f55ca40 run
+by hand on the routed 717e21d database until a round found nothing
+(figures that round read), the clean run of f55ca40 stopped in its sixth
+round (figures of its fifth round's extraction), the same checkout run
+again at 28afc50, and the clean run of 4b4eec4 that is the layout of
+main.
 
 The outline of the top is described in `xcorr_top_outline`_.
 
@@ -112,7 +123,7 @@ cells of the DIR_MASK ECO that release 1.0 did not have
 synthesis, so the grey logic between the outlines is not assigned to a
 unit. The top's picture (``xcorr_top_final.png``) has since been drawn
 again from each later layout's final database, and now shows the layout
-of main (flow of 4ea69b3, runs/xcorr_top_repair.rst). The fourth picture is the routed top of release 1.2's flow at
+of main (4b4eec4, runs/xcorr_top_repair.rst). The fourth picture is the routed top of release 1.2's flow at
 b645982, not signed off, with the 513 cells of its clock tree marked
 (``make picture-clock``; the repair rounds' clock buffers are not
 marked).

@@ -19,19 +19,19 @@ xcorr_top,bench_bank_latency_cycles,4
 xcorr_top,bench_bank_latency_spread_cycles,0
 xcorr_top,bench_direction_cycles,4
 xcorr_top,bench_trigger_latency_cycles,140
-xcorr_top,cell_area_um2,313740
+xcorr_top,cell_area_um2,313817
 xcorr_top,core_area_um2,5.95506e+06
 xcorr_top,die_area_um2,6.0123e+06
 xcorr_top,excepted_endpoints,348
 xcorr_top,exceptions,16
-xcorr_top,hold_slack_ns,0.059554
+xcorr_top,hold_slack_ns,0.060727
 xcorr_top,max_delays_ns,13.333
 xcorr_top,period_ns,13.333
-xcorr_top,power_mw,186.943
-xcorr_top,setup_slack_ns,0.234834
+xcorr_top,power_mw,186.96
+xcorr_top,setup_slack_ns,0.355922
 xcorr_top,synth_cells,15859
 xcorr_top,timed_endpoints,17730
-xcorr_top,wire_length_um,2.07234e+06
+xcorr_top,wire_length_um,2.07214e+06
 xcorr_top-dirmask,bench_bank_latency_cycles,4
 xcorr_top-dirmask,bench_bank_latency_spread_cycles,0
 xcorr_top-dirmask,bench_direction_cycles,4

@@ -434,12 +434,12 @@ repair rounds began; earlier stages do not read that file.
   signoff THREADS=8`` was run again in the same checkout; it found every
   stage before the repair rounds up to date.
 
-Layout of main
-~~~~~~~~~~~~~~
+Layout of 717e21d
+~~~~~~~~~~~~~~~~~
 
 The second ``make signoff THREADS=8`` in the 717e21d checkout, with the
-repair round of 4100f22 (4,552 s), is the layout of main; 4ea69b3
-reverts e8d8cb3, so main's flow is the flow of that checkout. Its four
+repair round of 4100f22 (4,552 s), was the layout of main until the run
+below; 4ea69b3 reverts e8d8cb3, so its flow is the flow of 4ea69b3. Its four
 repair rounds began at +0.20, -0.06, +0.11 and +0.20 ns of setup at ss
 (extraction of each round's input); no round found a pin over its
 capacitance limit, and none stopped. ``make clock-tree-cts`` after the
@@ -476,3 +476,129 @@ release 1.1's.
 pending list of the next commit (electrical and power rows removed, a row
 for the setup goal added), in an output folder of its own: SIGNOFF OPEN,
 28 passed (record included), open: clocks, goals.
+
+Layout of 717e21d: causes of its two misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read on its final database with the flow's own extraction of it (max,
+nominal and min RC), timed by hand in a session with the repair round's
+libraries and SDC, and in the repair rounds' logs:
+
+- Clock slew. The leaf ``clkbuf_2_2__f_u_engine.address_clk`` stood at
+  (741, 918) um, beside its sibling leaf, 434 um from the middle of its
+  five registers at about (650, 570) um, while its own driver
+  ``clkbuf_0_u_engine.address_clk`` stood beside them at (697, 605) um.
+  The flow's extraction read 155.35 ps at tt at
+  ``u_engine.address_mask[23]`` CLK, as sign-off did, and 0.252 ns at
+  ss. The repair rounds judged clock nets only against 0.5 ns at ss. Two
+  tracker leaves of 16 registers read 148.1 and 145.3 ps at tt.
+- Setup goal. The flow's extraction read +0.23 ns at ss, as sign-off did
+  (+0.235). The fourth and last round began at +0.20 ns and repaired
+  ``u_sched.change_seen`` to +0.300 ns by its own timing (9 cells resized,
+  pins swapped on 3), in which the nets of resized cells are estimated
+  from placement; sign-off kept about a third of that gain. The loop
+  stopped after four rounds, so no round read the last one's result.
+- Floorplan check. ``u_bank6`` ``dout1[8]``: global routing's repair
+  buffer 110 um from the pin and an antenna diode 113 um from it.
+
+Fixes, f55ca40 and 28afc50 (``flow/lib/eco_round.tcl``,
+``flow/xcorr_top/eco.tcl``, the ``final-top`` rule of the Makefile):
+
+- each round judges every clock net at its registers' clock pins at tt
+  against 0.145 ns, the clock slew limit less 5 ps. A ``clkbuf`` whose
+  registers are over it and which stands more than 100 um from the middle
+  of its loads moves there, if that point lies outside every macro and
+  its 5 um halo; any other clock net over it, or over 0.5 ns at ss, gets
+  a second driver beside the first, as before;
+- an SRAM data pin with a load more than 100 um from it gets a ``buf_4``
+  14 um outside the macro's nearest edge, as a pin over its capacitance
+  limit does;
+- setup is repaired to +0.40 ns, while a round still finds nothing to do
+  at +0.30 ns, and the rounds go on until one finds nothing, eight at
+  most.
+
+The round of f55ca40, run by hand outside make on that layout's final
+database, and rounds after it until one found nothing: round 1 moved the
+leaf 434 um, gave the two tracker leaves a second driver each and
+buffered ``dout1[8]``; round 2 read +0.26 ns of setup at ss, +0.06 ns of
+hold and no clock net over 0.145 ns at tt; round 3 read +0.35 ns and
+found nothing to repair. ``scripts/clock_tree.tcl`` on round 2's database
+with round 3's max-RC SPEF read a spread of 0.808 ns, 510 tree cells and
+426 hold cells.
+
+Runs of f55ca40 and 28afc50
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` in a clean checkout of f55ca40 with an empty
+build and an empty HOME. Its placement and clock-tree databases were
+byte-equal to those of the 717e21d run (its round logs were overwritten
+by the run below, which began from the same database). From round 2 on,
+every round moved ``clkbuf_0_u_engine.tag_clk`` 121 um and
+``clkbuf_0_u_engine.address_clk`` 102 to 110 um towards the middle of
+their leaf buffers, since their nets stood over 0.5 ns at ss; detailed
+placement took each back about as far (largest displacement 122.3 um),
+so neither net was split, and setup read +0.32, +0.07, +0.23 and
++0.34 ns at the start of rounds 2 to 5. The run was stopped in round 6.
+28afc50 lets a driver move only for the clock slew limit at tt and only
+to a point outside the macros.
+
+The same checkout was brought to 28afc50 and ``make signoff THREADS=8``
+run again (3,420 s); every stage before the repair rounds was up to date.
+The rounds began at +0.20, +0.05, +0.20, +0.27 and +0.36 ns of setup at
+ss (hold +0.02, 0.00, +0.01, +0.06 and +0.06 ns). Round 1 read the
+engine's address leaf at 158.6 ps at tt and moved it 434 um, gave the
+two tracker leaves (148.7 and 145.4 ps) and six nets over 0.5 ns at ss a
+second driver, and buffered ``dout1[8]``; round 2 split the engine's two
+gate nets again; round 5 found nothing to repair. The five rounds took
+29 minutes.
+
+- ``xcorr_corr``: SIGNOFF PASS (27 passed), layout unchanged.
+- ``xcorr_top``: SIGNOFF FAIL, 27 passed, failed only on the pending rows
+  for clocks and the setup goal, which found nothing to hold: clock slew
+  143.27 ps at tt (``u_tracker.g_direction[12].deviation_kept[1]``, 0 of
+  4,090 pins over 150), setup +0.356 ns at ss, hold +0.061 ns at ff,
+  power 186.96 mW (goal 187.0), port skew 0.261 ns at ss, IR drop 0.069%,
+  worst slew 0.338 ns at ss, worst SRAM data pin 18.29 fF; DRC, LVS,
+  antennas, equivalence, RTL comparison, gate simulation, bench, coverage
+  and mutants passed.
+- Own steps: ``make check-floorplan-final`` passed (432 checks); scan
+  shift of both levels, flat timing (top +0.356 ns of setup at ss, hold
+  +0.028 ns at ff at the top on ``smp_data[28]`` and +0.069 ns in the
+  partitions) and its bad inputs, the four-state check, register depth,
+  bank registers and scan hops passed. ``make clock-tree`` read a spread
+  of 0.937 ns, 509 tree cells and 425 hold cells, and ``make
+  layout-figures`` a flat spread of 0.937 ns; both failed.
+
+The spread grew from 0.807 ns: the latest registers, those of
+``clkbuf_leaf_66_clk_core_root_regs`` (``u_xbar.bank_data``,
+``u_bank1.port0_data``), arrive at 5.86 ns at ss against 5.73 on the
+layout of 717e21d, and their path differs only from
+``clkbuf_3_6_0_clk_core_root_regs`` on: its output net, from (690, 1374)
+um to ``clkbuf_4_13__f_clk_core_root_regs`` at (1012, 1243) um, reaches
+0.389 ns of slew at ss at that input against 0.308, and its output
+arrives 0.094 ns later. The rounds route a net again whenever its pins
+change, as this one's did when round 1 gave ``clknet_4_13__leaf`` a second
+driver in both runs; why its new route is slower was not traced.
+
+4b4eec4 removes the pending rows for clocks, the setup goal and the
+floorplan check. Its clean run is the layout of main (below).
+
+Layout of main
+~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` in one go in a clean checkout of 4b4eec4 with
+an empty build and an empty HOME (6,763 s), then ``make handoff`` (269 s,
+passed; pin order and LEF equal to release 1.1's). Its placement and
+clock-tree databases are byte-equal to those of the 717e21d run, and its
+five repair rounds printed the same lines as those of the 28afc50 run
+above; every sign-off figure equals that run's.
+
+- ``xcorr_corr``: SIGNOFF PASS (27 passed), layout unchanged.
+- ``xcorr_top``: SIGNOFF PASS (29 passed; not applicable: lock, frozen,
+  rebuilt, faults, record): setup +0.356 ns at ss, hold +0.061 ns at ff,
+  power 186.96 mW, clock slew 143.27 ps at tt, port skew 0.261 ns at ss,
+  IR drop 0.069%, 313,817 um2 of cells, no DRC violation.
+- Own steps: as in the 28afc50 run; ``make clock-tree`` (0.937 ns, 509
+  tree cells, 425 hold cells) and ``make layout-figures`` (flat spread
+  0.937 ns) failed, every other step passed, the floorplan check of the
+  final database among them.

@@ -16,10 +16,13 @@ Releases 1.0 and 1.1 are signed off. Main holds release 1.1's function
 with two RTL mends (a core reset during a register access, a second freeze
 within eight windows; RTL freeze and outline below), per-corner parasitics
 for the partition's views and flat timing, and the top flow of release
-1.2's clock structure. Its layout (Layout of main below) is not signed
-off: the partition passes, and the top meets every limit and goal but the
-clock slew at tt (155 ps on 5 of 4,090 pins, against 150) and the setup
-margin (+0.235 ns against +0.25), both in `signoff/pending`.
+1.2's clock structure. Its layout (Layout of main below), made by `make
+signoff THREADS=8` in a clean checkout of 4b4eec4, is signed off at both
+levels: SIGNOFF PASS for `xcorr_corr` and `xcorr_top`. `make signoff`
+still ends on two of the project's own steps, the clock structure bounds
+of release 1.2 (the top's `clk_core` spread of 0.937 ns against 0.6, 509
+tree cells against 500, 425 hold cells against 200, and the flat spread
+against 0.8), which stay in `signoff/pending`.
 
 | Release | Commit | Command | Verdict |
 | --- | --- | --- | --- |
@@ -29,7 +32,9 @@ margin (+0.235 ns against +0.25), both in `signoff/pending`.
 | none | f055e26 | `make signoff THREADS=8` in a clean checkout with an empty build, in one go (5,865 s), then `make handoff` (242 s) | SIGNOFF PASS for `xcorr_corr`; SIGNOFF FAIL for `xcorr_top` on two goals, with clocks (port skew 0.722 ns) and electrical open (runs/xcorr_top_repair.rst) |
 | none | b050a52 | the same (5,226 s), then `make handoff` (206 s) | SIGNOFF PASS for `xcorr_corr`; SIGNOFF FAIL for `xcorr_top` on its power goal, with clocks (clock slew) and electrical open; `make handoff` passes |
 | none | 90e40d6 | the same on a new machine (6,523 s), then `make handoff` (369 s) | SIGNOFF PASS for `xcorr_corr`; SIGNOFF FAIL for `xcorr_top` on its setup and power goals, with electrical open (one SRAM data pin at 53 fF); clock slew passed (runs/xcorr_top_repair.rst) |
-| none (layout of main) | 717e21d, with the repair round of 4100f22 (the flow of 4ea69b3) | `make signoff THREADS=8` in a clean checkout of 717e21d with an empty build; its repair rounds stopped on a placement check, and `make signoff THREADS=8` was run again in that checkout with `flow/lib/eco_round.tcl` brought to 4100f22 (4,552 s), then `make handoff` (365 s) | SIGNOFF PASS for `xcorr_corr`; SIGNOFF FAIL for `xcorr_top` on its setup goal (+0.235 ns), with clocks open (155 ps at tt on 5 pins) and two pending rows that no longer fail (Layout of main below) |
+| none | 717e21d, with the repair round of 4100f22 (the flow of 4ea69b3) | `make signoff THREADS=8` in a clean checkout of 717e21d with an empty build; its repair rounds stopped on a placement check, and `make signoff THREADS=8` was run again in that checkout with `flow/lib/eco_round.tcl` brought to 4100f22 (4,552 s), then `make handoff` (365 s) | SIGNOFF PASS for `xcorr_corr`; SIGNOFF FAIL for `xcorr_top` on its setup goal (+0.235 ns), with clocks open (155 ps at tt on 5 pins) and two pending rows that no longer fail (runs/xcorr_top_repair.rst) |
+| none | f55ca40, then 28afc50 | `make signoff THREADS=8` in a clean checkout of f55ca40 with an empty build, stopped in its sixth repair round; the checkout brought to 28afc50 and `make signoff THREADS=8` run again (3,420 s) | SIGNOFF PASS for `xcorr_corr`; SIGNOFF FAIL for `xcorr_top` only on its pending rows for clocks and the setup goal, which found nothing (runs/xcorr_top_repair.rst) |
+| none (layout of main) | 4b4eec4 | `make signoff THREADS=8` in a clean checkout with an empty build, in one go (6,763 s), then `make handoff` (269 s) | SIGNOFF PASS for `xcorr_corr` and `xcorr_top`; `make signoff` fails on the clock structure bounds of release 1.2 (own steps), listed in `signoff/pending` |
 
 Release 1.0 or 1.1 rebuilt today from its own commit fails the sign-off
 command's `lock` check alone: the locked bench is release 1.1's bench
@@ -80,14 +85,14 @@ of its synthesized cell area.
 | Partition, setup at ss and hold at ff, extracted | no violation | +1.99 ns and +0.051 ns, both modes | partition sign-off of the layout of main (runs/xcorr_corr_route.rst) |
 | Partition DRC, LVS, antennas, IR drop | clean, 1.0% | clean, 0.016% | partition sign-off |
 | Partition outline | 567.64 x 707.20 um | 401,435 um2 (goal 401,436) | partition sign-off |
-| Top, setup at ss and hold, extracted | no violation | setup +0.235 ns at ss; hold +0.060 ns at ff, both modes | top sign-off of the layout of main (runs/xcorr_top_repair.rst) |
+| Top, setup at ss and hold, extracted | no violation | setup +0.356 ns at ss; hold +0.061 ns at ff, both modes | top sign-off of the layout of main (runs/xcorr_top_repair.rst) |
 | Top DRC, LVS, antennas, IR drop | clean, 2.0% | clean, clean, clean, 0.069% with each partition's 21.76 mW | same run |
 | Top RTL comparison, equivalence, gate simulation | pass | pass | same run |
-| Top slew, capacitance, clock slew | within limits | slew within limits (worst 0.338 ns at ss); capacitance within limits; clock slew 155 ps at tt on 5 of 4,090 pins against 150, open | same run |
-| Top port skew | at most 0.5 ns | 0.219 ns at ss (clk_core) | same run |
-| Top goals: power, setup margin | at most 187.0 mW, at least +0.25 ns | 186.94 mW; +0.235 ns, open | same run |
-| Bank round trips, flat timing at ss | close | every stage of all seven banks positive, worst +3.165 ns (bank 3, SRAM to capture register, estimate), max RC | `make flat-timing` in the same run |
-| Flat hold at ff | no violation | +0.062 ns (top), +0.069 ns in the partitions, both modes, min RC | `make flat-timing` in the same run |
+| Top slew, capacitance, clock slew | within limits | slew within limits (worst 0.338 ns at ss); capacitance within limits (worst 18.3 fF on an SRAM data pin); clock slew 143 ps at tt, worst of 4,090 register pins | same run |
+| Top port skew | at most 0.5 ns | 0.261 ns at ss (clk_core) | same run |
+| Top goals: power, setup margin | at most 187.0 mW, at least +0.25 ns | 186.96 mW; +0.356 ns | same run |
+| Bank round trips, flat timing at ss | close | every stage of all seven banks positive, worst +3.236 ns (bank 3, SRAM to capture register, estimate), max RC | `make flat-timing` in the same run |
+| Flat hold at ff | no violation | +0.028 ns (top), +0.069 ns in the partitions, both modes, min RC | `make flat-timing` in the same run |
 | Scan shift, every chain | pass | 6 chains at the top (chain 4 with 4,000 registers, chain 5 with 90) and 1 in the partition pass | `make scan-shift-top` in the same run |
 | Outline | L, fixed at RTL freeze | 4.51 mm2 | this page |
 | Release 1.1 ECO: cells added, nets rerouted | at most 150 and 300 (set before the first ECO run) | 122 and 243; no release 1.0 cell resized or moved | ECO sign-off in `make signoff` at 8f80d99 (runs/eco_dir_mask.rst) |
@@ -260,46 +265,46 @@ outline) and of the flow with per-corner parasitics: each routed level is
 extracted with the PDK's max, nominal and min RC rules (`make
 extract-corr`, `make extract-top`), each partition Liberty corner is
 written from its own SPEF, and flat timing reads the SPEF of its corner at
-both levels. Its flow is that of 4ea69b3. `make signoff THREADS=8` built
-it in a clean checkout of 717e21d with an empty build and an empty HOME;
-its repair rounds stopped on a placement check (a tie cell's padding broken
-by an antenna diode), so `flow/lib/eco_round.tcl` was brought to 4100f22
-in that checkout and `make signoff THREADS=8` was run again
-(4,552 s), which found every stage before the repair rounds up to
-date; 4100f22 and 4ea69b3 change nothing else that a stage reads (4ea69b3
-reverts e8d8cb3, whose placement change was tried and stopped). `make
-handoff` passed after it (365 s), with the pin order and the LEF equal to
-release 1.1's. The run record is
-runs/xcorr_top_repair.rst (Layout of 90e40d6 and its three misses, Runs
-of the fixes).
+both levels. `make signoff THREADS=8` built it in one go in a clean
+checkout of 4b4eec4 with an empty build and an empty HOME (6,763 s),
+and `make handoff` passed after it (269 s), with the pin order and
+the LEF equal to release 1.1's. The run record is
+runs/xcorr_top_repair.rst (Layout of 717e21d: causes of its two misses;
+Runs of f55ca40 and 28afc50).
 
-Against the layout of 90e40d6 before it, the repair rounds now give an
-SRAM data pin over its capacitance limit a buffer beside the pin, repair
-setup to +0.30 ns and leave the tie cells movable, and the tree makes
-register leaves under 60 fF `clkbuf_8` (specification, Clock trees). The
-layouts of b050a52 and 90e40d6 are history: their figures are in the run
-record.
+Against the layout of 717e21d before it, the repair rounds on the routed
+top judge every clock net at its registers' clock pins against the clock
+slew limit at tt and move a leaf buffer that stands far from its
+registers to them (specification, Clock trees), buffer an SRAM data pin
+whose load stands over 100 um from it beside the pin, repair setup to
++0.40 ns, and go on until a round finds nothing to repair (eight at most;
+five here). The layouts of b050a52, 90e40d6 and 717e21d are history:
+their figures are in the run record.
 
-**It is not signed off.** `xcorr_corr` gave SIGNOFF PASS (27 passed) with
-its layout unchanged. `xcorr_top` gave SIGNOFF FAIL (26 passed): setup is
-+0.235 ns at ss against the goal of +0.25 (timing met; hold +0.060 ns at
-ff), and the clock slew at tt is 155 ps on 5 of 4,090 register clock pins
-(the engine's address registers on one gated leaf) against 150. The
-clock slew stood under its pending row (open); the setup margin had no row
-then and failed, and is now listed in `signoff/pending` with its path and
-cause (runs/xcorr_top_repair.rst). The command also failed the two rows that no
-longer fail there, electrical (capacitance and slew now within their
-limits, worst slew 0.338 ns at ss) and the power goal (186.94 mW against
-187.0); both rows are removed. `signoff run signoff/xcorr_top.toml -j 8` on the
-same databases with the present pending list (its own output folder) gave
-SIGNOFF OPEN (28 passed, record included; open: clocks, goals). Port skew is 0.219 ns at ss, IR
-drop 0.069%. Every other check passed. Of the own steps, the clock-tree bounds (spread 0.807 ns,
-507 tree cells, 425 hold cells), the flat spread bound (0.807 ns) and the
-floorplan check of the final database (two loads of an SRAM data pin over
-100 um from it) failed; scan shift, flat timing, the four-state check,
-register depth, bank registers and scan hops passed. Each
-miss is a row of `signoff/pending` with its figure and cause, and
-`runs/signoff.csv` is that run's record.
+**Sign-off.** `xcorr_corr` gave SIGNOFF PASS (27 passed) with its layout
+unchanged. `xcorr_top` gave SIGNOFF PASS (29 passed): setup
++0.356 ns at ss against the goal of +0.25, hold +0.061 ns at ff, power
+186.96 mW against the goal of 187.0, clock slew 143 ps at tt (worst of
+4,090 register clock pins, limit 150), worst slew 0.338 ns at ss, worst
+SRAM data pin 18.3 fF, port skew 0.261 ns at ss, IR drop 0.069%, and
+DRC, LVS, antennas, equivalence, RTL comparison, gate simulation, bench,
+coverage and mutants clean. The command's `lock` check is not
+applicable in a checkout outside the project folder, so that run compared
+no locked file; run alone in the project folder on the same databases
+(`signoff run signoff/xcorr_top.toml --only lock`, and the same for
+`xcorr_corr`, each with its own `--out`), it passed at both levels.
+
+Of the own steps of `make signoff`, the clock-tree bounds (spread
+0.937 ns against 0.6, 509 tree cells against 500, 425 hold cells against
+200) and the flat spread bound (0.937 ns against 0.8) failed; they are
+release 1.2's bounds, listed in `signoff/pending` with their cause. The
+spread grew from 0.807 ns on the layout of 717e21d: one upper clock net
+that the repair rounds route again reads more slew, and its registers
+arrive 0.12 ns later (run record). The floorplan check of the final
+database (432 checks), scan shift of both levels, flat timing (hold
++0.028 ns at ff at the top on `smp_data[28]`, +0.069 ns in the
+partitions), the four-state check, register depth, bank registers and
+scan hops passed. `runs/signoff.csv` is that run's record.
 
 ## Building and testing
 
