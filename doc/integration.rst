@@ -12,19 +12,17 @@ are given in the Snina-XCORR specification and the Snina-XCORR interface.
 These notes give what the station chip's top level must provide and what it
 may assume.
 
-Unless a row names another run, layout and timing figures below are
-those of the layout of main: ``make signoff THREADS=8`` in one go in a
-clean checkout of 4b4eec4 with an empty build (6,763 s), and ``make
-handoff`` after it on the same databases (269 s). Figures that name
-the f055e26 run come from an earlier run with the same floorplan (the
-pin, outline and GDS checks). That layout carries the core reset's copy
-in ``clk_reg`` and the eight-window rule for FREEZE, and both of its
-levels were extracted at max, nominal and min RC. It is not a release.
-Both levels gave SIGNOFF PASS; ``make signoff`` ended on two failed steps
-of the project's own, the clock structure bounds of release 1.2 (see
+Layout and timing figures below are those of the layout of main:
+``make signoff THREADS=8`` in one go in a clean checkout of 4b4eec4 with
+an empty build (6,763 s), and ``make handoff`` after it on the same
+databases (269 s). That layout carries the core reset's copy in
+``clk_reg`` and the eight-window rule for FREEZE, and both of its levels
+were extracted at max, nominal and min RC. It is not a release. Both
+levels gave SIGNOFF PASS; ``make signoff`` ended on two failed steps of
+the project's own, the clock structure bounds of release 1.2 (see
 Estimates and open items). ``make handoff`` built every view with every
-check passing.
-Releases 1.0 and 1.1 are described at the end of these notes.
+check passing. Releases 1.0 and 1.1 are described at the end of these
+notes.
 
 Outline and notch
 -----------------
@@ -41,24 +39,24 @@ The block leaves the notch empty. The die and the core are given to the
 floorplan as polygons, and OpenROAD then holds a placement blockage and
 routing obstructions on every layer over the notch. No row, tap cell,
 strap, wire or filler of the block is made there. In the GDS the boundary
-layer (235/4) holds the L, and the only shapes that reach into the notch
-are the outer 0.5 um of the 42 ``trg_`` pin shapes on the met3 pin layer
-(70/16). ``scripts/handoff/gds_notch.py``, run by hand with KLayout on the
-GDS of the f055e26 run, read this over every layer and the whole
-hierarchy: the boundary only touches the notch (no area inside), and the
-42 pin shapes reach 0.5 um into it (6.3 um2 in all); no other shape
-overlaps it. The obstruction check of the abstract below ran in
-``make handoff`` on the same run's database.
+layer (235/4) is to hold the L, and the only shapes that reach into the
+notch are to be the outer 0.5 um of the 42 ``trg_`` pin shapes on the met3
+pin layer (70/16), 6.3 um2 in all. ``scripts/handoff/gds_notch.py``
+reports every shape that overlaps the notch, over every layer and the
+whole hierarchy; it is run by hand with KLayout, outside ``make
+handoff``, and it was not run on the GDS of the layout of main, so the
+GDS of this layout is not checked for shapes in the notch. The
+obstruction check of the abstract below ran in ``make handoff`` on this
+layout's database and passed.
 
 A LEF macro has a rectangular size, so the top's abstract has
 ``SIZE 2452 BY 2452`` with its origin at the south-west corner, and only
 the obstructions tell the notch apart. They must cover the L on every layer
 up to met5 and leave the notch open. Note that OpenROAD's
 ``write_abstract_lef`` does not do this by itself. On the final database of
-the f055e26 run it wrote one obstruction over the whole box, notch
+the layout of main it wrote one obstruction over the whole box, notch
 included, on every layer from nwell to met5 (with
-``-bloat_occupied_layers``, as ``make handoff`` calls it), and on that of
-the 16f6591 sign-off it did the same without that option. ``make handoff``
+``-bloat_occupied_layers``, as ``make handoff`` calls it). ``make handoff``
 therefore clips the obstructions of that abstract to the L and stops on any
 obstruction left in the notch (``scripts/handoff/lef_outline.py``). An abstract from any other
 source must be checked the same way before the ring buffer is placed.
@@ -82,9 +80,10 @@ Pins and pin order
 The block has 176 signal pins on three edges. Each pin shape is centred on
 the die edge, so half of it (0.5 um) lies outside the outline. The
 pin-order table among the documents, which ``make handoff`` generates,
-gives the position of every pin. In the f055e26 and b050a52 runs and on the layout of main ``make handoff`` found
-the pin order equal to that table and the top's abstract equal to release
-1.1's, line for line, so the station chip's floorplan is unchanged.
+gives the position of every pin. On the layout of main ``make handoff``
+found the pin order equal to that table and the top's abstract equal to
+release 1.1's, line for line, so the station chip's floorplan is
+unchanged.
 ``flow/xcorr_top/pins.tcl`` spreads each group evenly over its span, on the
 tracks of the layer that crosses the edge.
 
@@ -165,7 +164,7 @@ Level           Limit    VDD                 VSS                 Run
 ==============  =======  ==================  ==================  =========================
 ``xcorr_top``   2.0%     0.069% (1.24 mV)    0.042% (0.756 mV)   top sign-off, main
 ``xcorr_corr``  1.0%     0.016% (0.282 mV)   0.015% (0.262 mV)   partition sign-off,
-                                                                 f055e26
+                                                                 main
 ==============  =======  ==================  ==================  =========================
 
 The top's analysis loads each of the four partition instances with the
@@ -297,7 +296,7 @@ Chain  Ports                    Clock       Registers  Contents
 =====  =======================  ==========  =========  =========================================
 
 The lengths are those that ``make scan-shift-top`` shifted through on the
-layout of main (4,000 and 90, as on b050a52). Chains 4 and 5 are stitched after global placement and
+layout of main (4,000 and 90). Chains 4 and 5 are stitched after global placement and
 follow it, so their order is found only in the final netlist (the RTL ties
 ``scan_out[5:4]`` to 0), and it changes with each rebuild. No chain ends
 on the first stage of a synchronizer, and no chain crosses from one clock

@@ -540,9 +540,9 @@ spread at ss).
 
 The targets below were set from release 1.1's routed tree, which clocked
 3,995 top registers on ``clk_core`` and 88 on ``clk_reg``. The figures of
-the tree's sinks, at ss on the routed top of the ``make signoff`` run at
-commit f055e26 (``make clock-tree`` and ``make layout-figures``, with the
-gate loads counted in its final netlist):
+the tree's sinks on the routed layout, at ss (``make clock-tree`` and
+``make layout-figures``, with the gate loads counted in the final
+netlist):
 
 =========================================  ===================================
 Figure                                     Value
@@ -660,12 +660,10 @@ delay cells on register clock pins         none
 
 The insertion delay is set by the partitions: the farthest trunk (four
 stages, about 2.9 ns at ss) and the partition's own insertion delay put
-the top registers' middle near 5.2 ns at ss in the first levelled tree,
-against a mean of 6.19 ns in release 1.1. On the routed top of the
-b050a52 run the partition pins are reached at 3.04 to 3.17 ns at ss and
-the top registers at 4.77 to 5.81 ns (mean 5.49 ns), so that layout
-misses the spread targets. The block's insertion delay at ss, tt and ff
-is given in the integration notes.
+the top registers' mean near 5.2 ns at ss (2.9 ns and the flow's
+2.26 ns), against 6.19 ns in release 1.1; on the routed layout it is
+5.45 ns. The block's insertion delay at
+ss, tt and ff is given in the integration notes.
 
 Hold between a free and a gated register at ff: the spread at ff is about
 half that at ss, and with 5% derates on a clock path that splits at the

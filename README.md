@@ -19,22 +19,19 @@ for the partition's views and flat timing, and the top flow of release
 1.2's clock structure. Its layout (Layout of main below), made by `make
 signoff THREADS=8` in a clean checkout of 4b4eec4, is signed off at both
 levels: SIGNOFF PASS for `xcorr_corr` and `xcorr_top`. `make signoff`
-still ends on two of the project's own steps, the clock structure bounds
-of release 1.2 (the top's `clk_core` spread of 0.937 ns against 0.6, 509
-tree cells against 500, 425 hold cells against 200, and the flat spread
-against 0.8), which stay in `signoff/pending`.
+still ends on two of the project's own steps, which check four bounds of
+release 1.2's clock structure that this layout misses (Release 1.2
+below); they stay in `signoff/pending`.
 
 | Release | Commit | Command | Verdict |
 | --- | --- | --- | --- |
 | 1.0 | 7806637 | `make signoff THREADS=8` in a clean checkout with an empty build, in one go (5,446 s); then `signoff run signoff/xcorr_corr.toml --release` and `signoff run signoff/xcorr_top.toml --release`, one after the other | SIGNOFF PASS for `xcorr_corr` and `xcorr_top`; both `--release` runs SIGNOFF PASS (runs/release.rst) |
 | 1.1 | 7ca8f4d (layout of 8f80d99; later commits change records and comments) | in a clean checkout with an empty build, `make final-corr final-top THREADS=8` at fb512e1, then `make signoff THREADS=8` at 8f80d99 (3,894 s); then `signoff run signoff/xcorr_top_eco.toml --release` | SIGNOFF PASS for `xcorr_corr`, `xcorr_top` (1.0) and `xcorr_top-dirmask` (1.1); `--release` SIGNOFF PASS (runs/release.rst, runs/eco_dir_mask.rst) |
-| 1.2 | not made | `make signoff THREADS=8` in one go from a clean checkout with an empty build, then `signoff run signoff/xcorr_top.toml --release` and `make handoff` | not run; two bounds missed on the routed top (Release 1.2 below) |
-| none | f055e26 | `make signoff THREADS=8` in a clean checkout with an empty build, in one go (5,865 s), then `make handoff` (242 s) | SIGNOFF PASS for `xcorr_corr`; SIGNOFF FAIL for `xcorr_top` on two goals, with clocks (port skew 0.722 ns) and electrical open (runs/xcorr_top_repair.rst) |
-| none | b050a52 | the same (5,226 s), then `make handoff` (206 s) | SIGNOFF PASS for `xcorr_corr`; SIGNOFF FAIL for `xcorr_top` on its power goal, with clocks (clock slew) and electrical open; `make handoff` passes |
-| none | 90e40d6 | the same on a new machine (6,523 s), then `make handoff` (369 s) | SIGNOFF PASS for `xcorr_corr`; SIGNOFF FAIL for `xcorr_top` on its setup and power goals, with electrical open (one SRAM data pin at 53 fF); clock slew passed (runs/xcorr_top_repair.rst) |
-| none | 717e21d, with the repair round of 4100f22 (the flow of 4ea69b3) | `make signoff THREADS=8` in a clean checkout of 717e21d with an empty build; its repair rounds stopped on a placement check, and `make signoff THREADS=8` was run again in that checkout with `flow/lib/eco_round.tcl` brought to 4100f22 (4,552 s), then `make handoff` (365 s) | SIGNOFF PASS for `xcorr_corr`; SIGNOFF FAIL for `xcorr_top` on its setup goal (+0.235 ns), with clocks open (155 ps at tt on 5 pins) and two pending rows that no longer fail (runs/xcorr_top_repair.rst) |
-| none | f55ca40, then 28afc50 | `make signoff THREADS=8` in a clean checkout of f55ca40 with an empty build, stopped in its sixth repair round; the checkout brought to 28afc50 and `make signoff THREADS=8` run again (3,420 s) | SIGNOFF PASS for `xcorr_corr`; SIGNOFF FAIL for `xcorr_top` only on its pending rows for clocks and the setup goal, which found nothing (runs/xcorr_top_repair.rst) |
-| none (layout of main) | 4b4eec4 | `make signoff THREADS=8` in a clean checkout with an empty build, in one go (6,763 s), then `make handoff` (269 s) | SIGNOFF PASS for `xcorr_corr` and `xcorr_top`; `make signoff` fails on the clock structure bounds of release 1.2 (own steps), listed in `signoff/pending` |
+| 1.2 | not made | none | not made: the layout of main, built with its clock structure, misses four of its bounds (Release 1.2 below) |
+| layout of main, not a release | 4b4eec4 | `make signoff THREADS=8` in a clean checkout with an empty build, in one go (6,763 s), then `make handoff` (269 s) | SIGNOFF PASS for `xcorr_corr` and `xcorr_top`; `make signoff` fails on the clock structure bounds of release 1.2 (own steps), listed in `signoff/pending` |
+
+The table of runs (`runs/README.rst`) and the run records hold every
+other layout run, with its verdict and figures.
 
 Release 1.0 or 1.1 rebuilt today from its own commit fails the sign-off
 command's `lock` check alone: the locked bench is release 1.1's bench
@@ -147,9 +144,9 @@ smaller case, and that input is not kept in CI.
 | pin order | `pin_order.csv` | equal to the committed `doc/pin_order.csv` (`same_view.py`) |
 | top LEF against release 1.1's | `lef/xcorr_top.lef` | equal to the committed `doc/xcorr_top_1.1.lef`, release 1.1's LEF (`same_view.py`) |
 
-`make handoff` built every view, with every check passing, in the clean
-checkouts of the 31f677a and 7806637 sign-off runs, after `make signoff`;
-`doc/pin_order.csv` came out unchanged. The integration notes are in
+`make handoff` built every view, with every check passing, after `make
+signoff` in the clean checkout of the layout of main; `doc/pin_order.csv`
+came out unchanged. The integration notes are in
 `doc/integration.rst`.
 
 ### Release 1.0
@@ -217,94 +214,80 @@ too.
 
 ### Release 1.2
 
-Release 1.2 has release 1.1's function, outline, pins, pin order,
-partition and macro placement, and a new top layout from placement on
-with a designed clock structure (specification, Clock trees; design
-review rows C1 to C11). **It is not signed off.** The one-go `make
-signoff` from a clean checkout, the release run and `make handoff` have
-not been run for it, and two of its bounds are missed on the routed top.
+Release 1.2 is to keep release 1.1's function, outline, pins, pin order,
+partition and macro placement, with a top layout from placement on that
+has the designed clock structure of the specification (Clock trees;
+design review rows C1 to C11). **It is not made.** Its bounds are the
+specification's (Clock trees). Main's top flow builds that structure, and
+the layout of main (below) meets every check of the sign-off command but
+misses four of these bounds, as `signoff/pending` gives them:
 
-The bounds, measured by `scripts/clock_tree.tcl` and
-`scripts/clock_figures.tcl` (runs/xcorr_top_clock.rst), after the tree
-with placement parasitics (`make clock-tree-cts`) and on the routed top of
-b645982 with its SPEF (`make clock-tree`, `make layout-figures`, in the
-working checkout, not from a clean one):
-
-| Figure | Release 1.1 | Bound | After the tree | Routed |
+| Figure | Bound | Release 1.1 | Layout of main | Step |
 | --- | --- | --- | --- | --- |
-| top's own `clk_core` arrival spread at ss | 1.818 ns | at most 0.6 ns | 0.577 ns | 1.016 ns (miss) |
-| flat spread, top and partition registers at ss | 1.818 ns | at most 0.8 ns | about 0.58 ns (estimate) | 1.016 ns (miss) |
-| clock buffers, inverters and delay buffers of the `clk_core` tree | 1,954 | at most 500 | 481 | 488 |
-| delay cells and buffers added for hold (repair, scan script) | 1,066 | at most 200 | 223 (miss) | 299 (miss) |
-| delay cells on register clock pins | 1 | none | none | none |
+| top's own `clk_core` arrival spread at ss | at most 0.6 ns | 1.818 ns | 0.937 ns (miss) | `make clock-tree` |
+| flat spread, top and partition registers at ss | at most 0.8 ns | 1.818 ns | 0.937 ns (miss) | `make layout-figures` |
+| clock buffers, inverters and delay buffers of the `clk_core` tree | at most 500 | 1,954 | 509 (miss) | `make clock-tree` |
+| delay cells and buffers added for hold (repair, scan script) | at most 200 | 1,066 | 425 (miss) | `make clock-tree` |
+| delay cells on register clock pins | none | 1 | none | `make clock-tree` |
 
-On the routed top the partitions' registers arrive at 5.14 to 5.49 ns,
-inside the top's own 4.53 to 5.55 ns; the spread comes from one gated
-group at 4.53 ns and the repair rounds' clock buffers on upper tree nets
-whose routed slew reached 0.58 to 0.73 ns at ss. The causes and the next
-fixes are in the run record and in `signoff/pending`. Power by group of
-release 1.1 (`scripts/power_groups.py`): clock network 16.82 mW, hold
-cells 0.18 mW of 195.50 mW; the power goal of 187.0 mW, the cell area
-goal of 331,550 um2 and the margins (setup +0.25 ns, hold +0.05 ns)
-stand in the top's sign-off configuration. The sign-off command run on
-that routed top (`signoff run signoff/xcorr_top.toml -j 8`, working
-checkout) met every goal: 186.96 mW, 312,530 um2 of cells, setup
-+0.307 ns at ss, hold +0.059 ns at ff. It failed on clock slew (6 pins
-over 150 ps at tt, behind bank 6's snapshot gate) and slew (26 pins over
-0.5 ns at ss on upper tree nets), both then in `signoff/pending`, and on two
-items that a `make signoff` run would settle and this one did not: the
-partition's report predates the folded RTL (`levels`) and
-`runs/signoff.csv` still records release 1.0's figures (`record`).
-Power by group on that run: clock network 8.00 mW (release 1.1: 16.82),
-hold cells 0.06 mW (0.18).
+On the layout of main the top's registers arrive at 4.92 to 5.86 ns at
+ss. The earliest are the engine's `table_mask` registers; the latest
+stand on one leaf behind the upper clock net
+`clknet_3_6_0_clk_core_root_regs`, which reads 0.389 ns of slew at ss.
+The partitions' registers arrive at 5.22 to 5.56 ns, inside that range,
+so the flat spread is the top's own. After the tree, on placement
+parasitics, the same flow reads 0.548 ns, 499 tree cells and 228 hold
+cells (`make clock-tree-cts`, run on tree databases byte-equal to this
+layout's), so the spread and the hold cells grow in routing and in the
+repair rounds, each of which repairs hold again after its own edits.
+
+The release 1.1 column was measured by `scripts/clock_tree.tcl` on release
+1.1's routed top; `scripts/power_groups.py` on its sign-off power folder
+gave 16.82 mW for the clock network and 0.18 mW for hold cells of
+195.50 mW. From these figures, before the structure's first layout, the
+top's sign-off configuration set the goals that the layout of main meets:
+power at most 187.0 mW, cell area at most 331,550 um2, setup at least
++0.25 ns and hold at least +0.05 ns.
 
 ### Layout of main
 
 The layout of main is that of the RTL with its two mends (RTL freeze and
-outline) and of the flow with per-corner parasitics: each routed level is
-extracted with the PDK's max, nominal and min RC rules (`make
-extract-corr`, `make extract-top`), each partition Liberty corner is
-written from its own SPEF, and flat timing reads the SPEF of its corner at
-both levels. `make signoff THREADS=8` built it in one go in a clean
-checkout of 4b4eec4 with an empty build and an empty HOME (6,763 s),
-and `make handoff` passed after it (269 s), with the pin order and
-the LEF equal to release 1.1's. The run record is
-runs/xcorr_top_repair.rst (Layout of 717e21d: causes of its two misses;
-Runs of f55ca40 and 28afc50).
+outline), the top flow of release 1.2's clock structure (specification,
+Clock trees) and per-corner parasitics: each routed level is extracted
+with the PDK's max, nominal and min RC rules (`make extract-corr`, `make
+extract-top`), each partition Liberty corner is written from its own
+SPEF, and flat timing reads the SPEF of its corner at both levels. On
+the routed top, repair rounds judge every clock net at its registers'
+clock pins against the clock slew limit at tt and move a leaf buffer
+that stands far from its registers to them, buffer an SRAM data pin
+whose load stands over 100 um from it beside the pin, and repair setup
+to +0.40 ns, until a round finds nothing to repair (eight rounds at
+most; five in this build). `make signoff THREADS=8` built it in one go
+in a clean checkout of 4b4eec4 with an empty build and an empty HOME
+(6,763 s), and `make handoff` passed after it (269 s), with the pin
+order and the LEF equal to release 1.1's. The run record is
+runs/xcorr_top_repair.rst (Layout of main).
 
-Against the layout of 717e21d before it, the repair rounds on the routed
-top judge every clock net at its registers' clock pins against the clock
-slew limit at tt and move a leaf buffer that stands far from its
-registers to them (specification, Clock trees), buffer an SRAM data pin
-whose load stands over 100 um from it beside the pin, repair setup to
-+0.40 ns, and go on until a round finds nothing to repair (eight at most;
-five here). The layouts of b050a52, 90e40d6 and 717e21d are history:
-their figures are in the run record.
+**Sign-off.** `xcorr_corr` gave SIGNOFF PASS (27 passed). `xcorr_top`
+gave SIGNOFF PASS (29 passed): setup +0.356 ns at ss against the goal
+of +0.25, hold +0.061 ns at ff, power 186.96 mW against the goal of
+187.0, clock slew 143 ps at tt (worst of 4,090 register clock pins,
+limit 150), worst slew 0.338 ns at ss, worst SRAM data pin 18.3 fF,
+port skew 0.261 ns at ss, IR drop 0.069%, and DRC, LVS, antennas,
+equivalence, RTL comparison, gate simulation, bench, coverage and
+mutants clean. The command's `lock` check is not applicable in a
+checkout outside the project folder, so that run compared no locked
+file; run alone in the project folder on the same databases (`signoff
+run signoff/xcorr_top.toml --only lock`, and the same for `xcorr_corr`,
+each with its own `--out`), it passed at both levels.
 
-**Sign-off.** `xcorr_corr` gave SIGNOFF PASS (27 passed) with its layout
-unchanged. `xcorr_top` gave SIGNOFF PASS (29 passed): setup
-+0.356 ns at ss against the goal of +0.25, hold +0.061 ns at ff, power
-186.96 mW against the goal of 187.0, clock slew 143 ps at tt (worst of
-4,090 register clock pins, limit 150), worst slew 0.338 ns at ss, worst
-SRAM data pin 18.3 fF, port skew 0.261 ns at ss, IR drop 0.069%, and
-DRC, LVS, antennas, equivalence, RTL comparison, gate simulation, bench,
-coverage and mutants clean. The command's `lock` check is not
-applicable in a checkout outside the project folder, so that run compared
-no locked file; run alone in the project folder on the same databases
-(`signoff run signoff/xcorr_top.toml --only lock`, and the same for
-`xcorr_corr`, each with its own `--out`), it passed at both levels.
-
-Of the own steps of `make signoff`, the clock-tree bounds (spread
-0.937 ns against 0.6, 509 tree cells against 500, 425 hold cells against
-200) and the flat spread bound (0.937 ns against 0.8) failed; they are
-release 1.2's bounds, listed in `signoff/pending` with their cause. The
-spread grew from 0.807 ns on the layout of 717e21d: one upper clock net
-that the repair rounds route again reads more slew, and its registers
-arrive 0.12 ns later (run record). The floorplan check of the final
-database (432 checks), scan shift of both levels, flat timing (hold
-+0.028 ns at ff at the top on `smp_data[28]`, +0.069 ns in the
-partitions), the four-state check, register depth, bank registers and
-scan hops passed. `runs/signoff.csv` is that run's record.
+Of the own steps of `make signoff`, the clock-tree bounds and the flat
+spread bound failed on release 1.2's bounds (Release 1.2 above). The
+floorplan check of the final database (432 checks), scan shift of both
+levels, flat timing (hold +0.028 ns at ff at the top on `smp_data[28]`,
++0.069 ns in the partitions), the four-state check, register depth,
+bank registers and scan hops passed. `runs/signoff.csv` is that run's
+record.
 
 ## Building and testing
 
